@@ -1,0 +1,195 @@
+.. ------------------------------------------------------------------
+.. spec.rst  Block specification and implementation plan
+.. ------------------------------------------------------------------
+
+=================================
+Ortalis-CAL Block Specification
+=================================
+
+1 Design
+========
+
+Ortalis-CAL calibrates a two-step subranging ADC in the background. Once per
+skip period the block has the ADC convert a known reference level in place of
+the input. The missing output sample is filled with a linear prediction from
+the preceding samples, and the reference conversion refines the offset and
+gain of the segment that it fell into. The output carries one calibrated
+sample per core cycle, continuous through the skip slots, at a fixed latency
+of 12 core cycles.
+
+One SystemVerilog RTL, top module ``ortalis_cal``, is hardened flat on two
+kits. The following table names the two sign-off levels.
+
+=============== ============ ===================== ============ ============ =========== ============
+Level           Kit          Core clock            Fabric clock Shift clock  Cells       Utilization
+=============== ============ ===================== ============ ============ =========== ============
+ortalis_asap7   ASAP7        1.125 GHz (888.8 ps)  400 MHz      100 MHz      46,000      60%
+ortalis_ihp     IHP SG13G2   183 MHz (5.464 ns)    50 MHz       25 MHz       30,000      58%
+=============== ============ ===================== ============ ============ =========== ============
+
+ASAP7 is timed at SS, 0.63 V, 100 C and IHP at slow, 1.08 V, 125 C for
+setup. Hold is also met at the fast corner of each kit. The cell counts are
+the planned sizes, and section 7 gives the synthesized counts. There are no
+macros.
+
+The ports, number formats, cycle schedule, register map, packet format and
+reset behaviour are specified in the interface specification
+(``doc/interface.rst``), which is the reference for the testbench and the
+model. This document gives the structure behind it.
+
+2 Units
+=======
+
+The block consists of the units below. Each unit is one module in ``rtl/``.
+
+================ ========== ================================================
+Instance         Clock      Function
+================ ========== ================================================
+u_correct        core_clk   input register, segment table, correction
+u_predict        core_clk   delay line, tap products, adder tree
+u_update         core_clk   error distribution and coefficient accumulators
+u_estimate       core_clk   level table and reference estimator
+u_schedule       core_clk   strobe counter, reference sequence, return tag
+u_output         core_clk   alignment, fill mux, output and error registers
+u_registers      core_clk   enables, periods, step sizes, status
+u_access         core_clk   core side of the configuration crossing
+u_fabric         fab_clk    packet parser, response builder, fabric side
+u_reset_core     core_clk   core reset synchronizer
+u_reset_fab      fab_clk    fabric reset synchronizer
+================ ========== ================================================
+
+2.1 Segment correction
+----------------------
+
+The 32 segment entries are held in flops, each with an 18-bit offset and an
+18-bit gain and its own clock gate. The table is read one edge after capture.
+The gain product is formed at the second edge, together with a constant row
+holding the segment centre, the offset and the rounding constant. The
+carry-propagate add and the 14-bit saturation complete at the third edge, so
+that y[m] enters the delay line at m + 3. The full-precision value v[m] is
+registered at the same edge for the estimator.
+
+2.2 Predictor
+-------------
+
+The predictor is a direct-form FIR with ``TAPS`` taps. The delay line holds
+the corrected samples, and the coefficients are the top 18 bits of the
+accumulators in ``u_update``. Eight register stages lie between the sampling
+of the delay line and coefficients at p + 2 and the prediction register at
+p + 10. The multiplier's first stage keeps its partial products in
+carry-save form, the second resolves the 32-bit tap products, and the
+adder tree, rounding and saturation take the remaining stages. The stage
+cut inside the predictor can change without changing any result.
+
+The newest tap is the tight case of the schedule. Sample n - 1 must be
+corrected, multiplied and summed into the prediction for sample n before its
+fill slot at edge n + 11, which leaves eight stages of one core period each.
+
+2.3 Coefficient update
+----------------------
+
+The update is sign-data LMS with a power-of-two step. The error e[p] is
+registered at p + 11 beside the output register, shifted by the step at
+p + 12, and copied into one register per tap band at p + 13, so that no single
+register drives all the accumulators. Each accumulator adds or subtracts its
+copy at p + 14, a single-cycle loop of one 24-bit add with saturation.
+
+The sign operand of tap k at edge p + 14 is sgn y[p - k]. Just before that
+edge the first position of the delay line holds y[p + 10], so the sign of
+y[p - k] sits at position k + 11. The sign delay line therefore extends the
+sample delay line by 11 one-bit positions beyond tap ``TAPS``.
+
+No update is made for a reference conversion, or for the ``TAPS``
+predictions after it, whose delay line holds the corrected reference
+conversion. No update is made from an invalid sample.
+
+The Q2.16 coefficient format is the requirement's. The best 10-tap
+predictors for both bands have coefficients beyond plus or minus 2, so the
+saturating accumulators settle on a clipped predictor. Section 6 gives the
+fill error that this reaches.
+
+2.4 Reference estimator and scheduler
+-------------------------------------
+
+The scheduler raises ``adc_skip`` for one cycle per skip period and drives
+``adc_ref_sel`` from a 64-entry reference sequence of programmable length.
+One strobe can be in flight, because the skip period of at least 64 is longer
+than the longest return delay of 16. The strobe stores its own return delay
+and reference index, so a change of either while it is in flight leaves it
+unaffected.
+
+The estimator compares the full-precision value of each reference conversion
+with the level of its reference index, taken from a 64-entry table of
+18-bit levels with 4 fraction bits. It updates the offset and gain of the
+conversion's own segment and writes them back at m + 6. The offset is held as
+a deviation from the nominal segment centre with 8 fraction bits, so that a
+3 LSB error at an offset step of 6 still moves it.
+
+2.5 Configuration
+-----------------
+
+The fabric side parses request packets, decodes the address map and value
+ranges, and answers errors without involving the core. A valid request is
+held in command registers without reset and passed to the core by a
+four-phase request and acknowledge, each synchronized by two flops. The core
+executes the access once, at one core edge, and holds its read data and
+stamp in registers without reset until the request falls. The stamp lets a
+user, and the testbench, place each access on the sample timeline.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+``core_clk`` and ``fab_clk`` are asynchronous. All state used by the sample
+path lives in the core domain. The fabric domain holds only the packet parser,
+the response builder and its side of the handshake. Every crossing is a
+two-flop synchronizer in a ``sync_cell`` wrapper, or data held stable by the
+handshake while the other side samples it.
+
+3.2 Resets
+----------
+
+Each reset pin is synchronized on both edges by plain flops in a
+``reset_sync`` wrapper, and the synchronized reset is used as a synchronous
+reset inside its domain. Assertion is synchronized as well as release, so
+that no register sees the pin change inside its setup window and no clock
+gate enable changes while the clock is high. Every other flop is a plain flop
+with a scan twin on both kits. Every clock gate's enable includes its
+domain's synchronized reset, so that a reset reaches the gated registers.
+
+The wrapper's third stage delays the logic's reset by one cycle behind the
+synchronizer's output. ``cfg_in_ready`` and ``cfg_out_valid`` are plain
+registers that use the earlier output, so that the port closes before the
+logic behind it enters reset and opens after the logic leaves it. A core
+reset lowers ``cfg_in_ready`` through its own synchronizer on ``fab_clk``.
+The effect and minimum length of each reset are given in section 5 of the
+interface specification. A strobe issued before a core reset may still return
+its conversion after the reset, so the first 16 samples after a core reset
+are invalid whatever the return delay.
+
+3.3 Modes
+---------
+
+Two modes are signed off. In ``func``, ``scan_en`` and ``test_mode`` are 0.
+In ``shift``, both are 1 and both clocks run at the shift frequency, 100 MHz
+on ASAP7 and 25 MHz on IHP. The flow's own constraints leave ``scan_en`` and
+``test_mode`` free, because OpenSTA passes no clock edge through a gate whose
+test enable is held at 1, and only the sign-off modes hold them by case
+analysis. With ``test_mode`` high the reset synchronizers are bypassed.
+
+3.4 Scan and clock gating
+-------------------------
+
+There are eight scan chains, seven on ``core_clk`` balanced to within 1% and
+one on ``fab_clk``. No chain crosses domains, and none ends on a
+synchronizer's first stage. Scan flops are swapped in after the floorplan and
+stitched by location after global placement. The flops of the reset
+synchronizers and of ``sync_cell`` stay out of scan.
+
+Clock gates sit behind the ``clock_gate`` wrapper, whose test enable is tied
+to ``scan_en``. They gate the segment table entries, the level and sequence
+entries, the configuration registers and the coefficient accumulators. The
+delay line, products, adder tree and alignment run every cycle and are not
+gated.
