@@ -2,9 +2,9 @@
 .. design_review.rst  Faults found in the plan and their cover
 .. ------------------------------------------------------------------
 
-========================
+=========================
 Ortalis-CAL Design Review
-========================
+=========================
 
 1 Result
 ========
@@ -25,13 +25,13 @@ The faults in ordinary operation are listed in the following table.
 ==== ======== ============================================ ============================================ ==========================
 Case Severity Failing case                                 Fix                                          Cover
 ==== ======== ============================================ ============================================ ==========================
-O1   high     The error reached the accumulators at p + 13 The add at p + 14 applies e[p] with the sign  ``test=review``, O1 part
+O1   high     The error reached the accumulators at p + 13 The add at p + 14 applies e[p] with the sign  ``test=o1``
               with sgn y[p - k - 1], which is not          of y[p - k]. The sign line length follows
               sign-data LMS, and a model written from the  (k + 11 positions).
               same schedule agreed with it.
-O2   medium   An absolute offset with 4 fraction bits      The offset is the deviation from the centre  ``test=review``, O2 part
+O2   medium   An absolute offset with 4 fraction bits      The offset is the deviation from the centre  ``test=o2``
               stalls on a 3 LSB error at so = 6.           512 c - 7936, with 8 fraction bits.
-O3   medium   Spending a spare stage later moves the       The unit boundaries are fixed (m + 3, p + 2, ``test=review``, O3 part
+O3   medium   Spending a spare stage later moves the       The unit boundaries are fixed (m + 3, p + 2, ``test=o3``
               update delay and the write-cancel window.    p + 10). The predictor owns p + 3 to p + 10.
 O4   medium   Q2.16 clips the best predictors for both     None. The format is the requirement's. The   fill-error run of the
               bands, losing prediction gain.               fill error reached is stated in section 6    model, ``make fill-error``
@@ -47,27 +47,27 @@ S3 come from the second reading.
 ==== ======== ============================================ ============================================ ==========================
 Case Severity Failing case                                 Fix                                          Cover
 ==== ======== ============================================ ============================================ ==========================
-L1   high     A synchronous reset never reached gated      Every clock gate's enable includes the       ``test=review``, L1 part
+L1   high     A synchronous reset never reached gated      Every clock gate's enable includes the       ``test=l1``
               registers, so the enables and skip period    synchronized reset.
               kept random values after power-on.
-L2   high     A synchronously reset ``cfg_in_ready`` took  ``cfg_in_ready`` is lowered from the        ``test=reset_fab``,
-              words on the first edge of a fabric reset,   synchronizer's second stage, one cycle       ``test=reset_core``
+L2   high     A synchronously reset ``cfg_in_ready`` took  ``cfg_in_ready`` is lowered from the         ``test=l2``,
+              words on the first edge of a fabric reset,   synchronizer's second stage, one cycle       ``test=resets``
               and a whole packet during a core reset.      before the logic's reset (interface 4.3).
-L3   high     A strobe in flight across a core reset       The first 16 samples after a core reset are  ``test=review``, L3 part
+L3   high     A strobe in flight across a core reset       The first 16 samples after a core reset are  ``test=l3``
               leaked its reference level as a valid        invalid, whatever the return delay.
               sample.
 L4   medium   With ``scan_en`` held in the flow's SDC,     The flow's SDC leaves ``scan_en`` and        placement run, check_setup
               shift paths behind clock gates got no hold   ``test_mode`` free. Only sign-off modes hold and shift hold slack
               repair.                                      them.
-S1   high     An asynchronous clear of ``cfg_in_ready`` on ``cfg_in_ready`` is a plain register,       ``test=reset_core``
-              a core reset can fall inside the sender's    lowered through a ``fab_clk`` synchronizer
-              sampling window, so sender and block         of the core reset. The parser is not reset
-              disagree about a word and the parser slips   by a core reset, and a held request
-              out of step.                                 executes after it.
+S1   high     An asynchronous clear of ``cfg_in_ready``    ``cfg_in_ready`` is a plain register,        ``test=resets``
+              on a core reset can fall inside the          lowered through a ``fab_clk`` synchronizer
+              sender's sampling window, so sender and      of the core reset. The parser is not reset
+              block disagree about a word and the parser   by a core reset, and a held request
+              slips out of step.                           executes after it.
 S2   high     With ``cfg_out_ready`` registered at the     ``cfg_out_ready`` steers the next state of   ``test=backpressure``
               pin, a word is either repeated, lost, or     the ``cfg_out`` registers in the same
               offered for one cycle only.                  cycle, within its input budget.
-S3   high     A reset asserted without synchronization     Both edges of each reset are synchronized    ``test=reset_min``
+S3   high     A reset asserted without synchronization     Both edges of each reset are synchronized    ``test=resets``
               reaches state flops and clock-gate enables   by plain flops. The minimum lengths include
               inside their setup window.                   these cycles (interface 5.3).
 ==== ======== ============================================ ============================================ ==========================

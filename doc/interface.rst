@@ -143,7 +143,8 @@ p + 10   prediction x[p] is registered
 m + 11   ``cal_data``, ``cal_fill`` and ``cal_valid`` of sample m are
          launched, together with the error register e[m]
 p + 14   the accumulators take the update for sample p (section 2.3),
-         with the step shift s read at edge p + 12
+         with the step shift s read at edge p + 12 and the adaptation
+         enable read at edge p + 14
 m + 6    the estimator writes O' and G' back for reference conversion m,
          using level[r] read at edge m + 4 and so, sg read at edge m + 5
 ======== ===========================================================
@@ -171,7 +172,8 @@ The scheduler keeps a sample counter k (0 to 1,023) and a sequence pointer q
 (0 to 63). At every core edge, with the skip period P, the sequence length N,
 and the calibration enable read before that edge:
 
-* if calibration is disabled, k becomes 0 and ``adc_skip`` becomes 0;
+* if calibration is disabled, k becomes 0 and ``adc_skip`` becomes 0, and q
+  keeps its value;
 * else if k >= P - 1, k becomes 0, ``adc_skip`` becomes 1,
   ``adc_ref_sel`` becomes sequence[q], and q becomes q + 1, or 0 when
   q + 1 >= N;
@@ -200,8 +202,9 @@ including those of reference conversions.
 For a valid reference conversion m with estimation enabled at edge m + 6, the
 segment entry of the conversion's own coarse code receives O' and G' at edge
 m + 6. The O and G used are those of section 3.1, read after edge m. The
-write-back is cancelled if a configuration write to that segment's offset or
-gain executes at any edge from m + 1 to m + 6.
+write-back is cancelled, for both terms, if a configuration write to that
+segment's offset or gain executes at any edge from m + 1 to m + 6. The status
+count (section 4.4) counts only write-backs that take place.
 
 4 Configuration port
 ====================
@@ -222,7 +225,7 @@ Bits   Field
 ====== ====================================================
 15:14  operation: 0 read, 1 write, 2 and 3 reserved
 13:10  tag, returned in the response
-9      reserved, must be 0
+9      reserved, must be 0 (a request with bit 9 set is refused)
 8:0    word address
 ====== ====================================================
 
@@ -235,7 +238,7 @@ error flag. The data words are 0 for a write and for an error. The stamp is
 defined in section 4.2 and is 0 for an error.
 
 A request is refused with the error flag, and changes nothing, when its
-operation is reserved, its address is not in the map, its address names a
+operation is reserved, its bit 9 is set, its address is not in the map, its address names a
 coefficient at or above TAPS, or it writes a value outside the register's
 range.
 
@@ -299,7 +302,9 @@ Address 0x040 + k - 1 holds coefficient c_k. A coefficient write sets the
 accumulator to the value times 2^6, and a read returns the accumulator's top
 18 bits. The enables are calibration (bit 0), adaptation (bit 1) and
 estimation (bit 2). The status word holds the count of estimator write-backs,
-modulo 2^16, in bits 15:0, and a strobe in flight in bit 16. A write to the
+modulo 2^16, in bits 15:0, and a strobe in flight in bit 16. Bit 16 is
+high after edges t to t + D - 1 of a strobe launched at edge t and low from
+the capture edge t + D. A write to the
 status word is refused. Data bits above a register's width must be 0 for an
 unsigned register and equal to the sign bit for a signed one, or the write is
 refused.
@@ -339,10 +344,13 @@ values, and edge R + 1 is the first edge of normal operation.
 5.1 Core reset
 --------------
 
-``core_rst_n`` resets every register of the core domain: configuration
+The core registers take their reset values from the third core edge at
+which ``core_rst_n`` is sampled low, up to edge R. ``core_rst_n`` resets every
+register of the core domain: configuration
 registers and tables to their reset values, coefficients to 0, the scheduler,
 the strobe in flight, the valid bits and the core side of the configuration
-crossing. It does not reset the fabric side. The fabric logic sees the core
+crossing. It does not reset the fabric side, and a response being sent on ``cfg_out``
+continues unchanged. The fabric logic sees the core
 reset through its own synchronizer on ``fab_clk`` and lowers ``cfg_in_ready``
 for it. A request accepted before that is held and executes once the core has
 left reset. A request that executed just before the reset starts either
@@ -354,8 +362,11 @@ two is free.
 ----------------
 
 ``fab_rst_n`` resets the packet parser, the response builder and the fabric
-side of the crossing, and clears ``cfg_in_ready`` and ``cfg_out_valid``. A
-partly received request is dropped. A request that the core has already
+side of the crossing, and clears ``cfg_in_ready`` and ``cfg_out_valid``. With
+b the first ``fab_clk`` edge at which the pin is sampled low, no word is
+transferred on either port from edge b + 3 until the fourth edge after the
+pin is sampled high again. A partly received request and a partly sent
+response are dropped. A request that the core has already
 executed stays executed, and its response is not sent. The core domain and the
 sample path continue undisturbed.
 

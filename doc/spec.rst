@@ -193,3 +193,57 @@ to ``scan_en``. They gate the segment table entries, the level and sequence
 entries, the configuration registers and the coefficient accumulators. The
 delay line, products, adder tree and alignment run every cycle and are not
 gated.
+
+4 Interfaces
+============
+
+The ports, their budgets and their edges are listed in the interface
+specification. Every port is registered inside the block with no logic
+between the pin and its register, with one exception. ``cfg_out_ready``
+steers the next state of the ``cfg_out_valid`` and ``cfg_out_data``
+registers in the same cycle, because a valid/ready output cannot otherwise
+hold a word until it is taken and move on in the next cycle. Its input budget
+of 1.25 ns (ASAP7) or 10 ns (IHP) leaves half a fabric period for that logic.
+
+5 Configuration crossing
+========================
+
+A request crosses into the core domain as a four-phase handshake. The fabric
+side loads the command registers (operation, address and 32-bit data) only
+while its request is low and the synchronized acknowledge is low, so the
+command is stable whenever the core may sample it. The core executes the
+access when it sees the request high with its acknowledge low, captures the
+read data and the stamp, and raises the acknowledge. The fabric side takes
+the read data once it sees the acknowledge, and drops the request. The core
+drops the acknowledge when it sees the request low.
+
+The minimum reset lengths of interface section 5.3 follow from this
+handshake. A core reset clears the acknowledge, so it must last long enough
+for the fabric side to have taken a response that completed just before it.
+A fabric reset drops the request, so it must last long enough for the core to
+have seen the request fall before the fabric side can load a new command.
+
+6 Fill error
+============
+
+The Q2.16 format clips the best predictors of both bands, so the fill error
+is set by the clipped predictor rather than by the number of taps. The
+following table gives the fill error reached by the model at ``TAPS`` = 10 on
+band-limited Gaussian noise of 1,200 LSB rms (``make -f tb/Makefile
+fill-error``). The adaptation was started from the least-squares predictor
+held to plus or minus 2 and run at step shifts of 0, 4 and 8 for one million
+samples each, then measured over two windows of 400,000 samples that agree
+within 0.02 dB.
+
+=========================== ============ ================ ================ =================
+Band                        Fill error   Prediction gain  Best within ±2   Unclipped optimum
+=========================== ============ ================ ================ =================
+5 to 204 MHz at 1,125 MS/s  133 LSB rms  19.1 dB          19.1 dB          35.2 dB
+5 to 42 MHz at 183 MS/s     210 LSB rms  15.2 dB          15.2 dB          28.6 dB
+=========================== ============ ================ ================ =================
+
+The LMS settles on the bounded least-squares predictor. The clipping costs
+16.1 dB and 13.4 dB of prediction gain against the unclipped optimum. From
+zero coefficients at a step shift of 0, the adaptation reaches only 17.7 dB
+and 14.7 dB after five million samples, so a product should load a start
+predictor through the configuration port.

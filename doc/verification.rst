@@ -1,0 +1,187 @@
+.. ------------------------------------------------------------------
+.. verification.rst  Testbench, reference model and runs
+.. ------------------------------------------------------------------
+
+==================================
+Ortalis-CAL Verification Plan
+==================================
+
+1 Testbench
+===========
+
+The top-level testbench ``ortalis_tb`` drives ``ortalis_cal`` at its pins
+only, from the interface specification. ``core_clk`` runs at the period given
+by ``+period_ns`` and ``fab_clk`` at the fabric period of the same kit
+(2.5 ns with the ASAP7 core period, 20 ns with the IHP one, or
+``+fab_period_ns``), with a random phase between them. An ADC model converts band-limited noise
+(5 to 204 MHz at 1,125 MS/s), random codes or directed patterns through a
+two-step converter with per-segment offset and gain errors, and answers each
+``adc_skip`` with the conversion of the selected reference level D cycles
+later. A configuration driver sends request packets on ``cfg_in_*``, and a
+receiver on ``cfg_out_*`` takes the responses under one of four ready
+patterns (always ready, long holds, ready one cycle after valid, random).
+
+The bench-side files are listed below.
+
+=========================== ==================================================
+File                        Content
+=========================== ==================================================
+``tb/ortalis_tb.sv``        top, clocks, ADC model, driver, receiver, checks
+``tb/ortalis_tb_tests.svh`` the runs of section 4
+``tb/adc_stimulus_pkg.sv``  band-limited noise, converter, random numbers
+``model/ortalis_model.sv``  bit-exact cycle model and register map
+``tb/fill_error.sv``        fill error of the adapted predictor, model only
+``tests/model/``            formula and schedule checks of the model
+``tests/xcheck/``           Icarus four-state check of the control outputs
+``tb/Makefile``             ``bench``, ``model-check``, ``fill-error``,
+                            ``xcheck`` and ``xcheck-fails``
+=========================== ==================================================
+
+2 Reference model
+=================
+
+The model is a class that takes one core edge at a time: the raw sample
+captured at that edge, whether the core logic is in reset at it, and the
+configuration access that executes at it. It returns the outputs after the
+edge and the read data of the access, which is the register contents after
+the previous edge. It follows the arithmetic of interface section 2 and the
+edge schedule of section 3 at the unit boundaries, and holds every register
+of section 4.4.
+
+The model runs behind the design. Each response stamp gives the execution
+edge E of its request as R + stamp, with R taken from the reset pin as the
+third core edge at which it is sampled high. The model does not pass the
+acceptance edge of a request whose response has not arrived, so every write
+is applied at its own edge and every read is checked against the contents
+after E - 1.
+
+Two cases have no single execution edge. A write that reached the core before
+a core reset and executed again after it is tried at every edge of the window
+before the reset, and the edge that reproduces the recorded outputs is kept
+(the reset clears any difference). A write whose response a fabric reset
+dropped leaves its register holding the old or the written value, and the
+next read of that register decides which. The runs give such writes only to
+registers that no output depends on.
+
+3 Checks
+========
+
+Every run makes the checks listed below. A run ends with ``BENCH PASS`` only
+when none has failed.
+
+================================ ===============================================
+Check                            Rule
+================================ ===============================================
+Outputs                          ``adc_skip``, ``adc_ref_sel``, ``cal_valid``,
+                                 ``cal_fill`` and ``cal_data`` equal the model
+                                 on every core edge from the first reset on
+Invalid samples                  ``cal_data`` and ``cal_fill`` are 0 while
+                                 ``cal_valid`` is low
+Reference leak                   a reference conversion leaves as a fill or
+                                 with ``cal_valid`` low
+Scan output                      ``scan_out`` is 0 in functional mode
+Responses                        one response per accepted request, header
+                                 with tag and error flag, zero data for writes
+                                 and errors, zero stamp for errors
+Read data                        equal to the model at the stamped edge
+Request handshake                no header before the previous response ends,
+                                 ``cfg_in_ready`` low while a request is held
+Reset window                     ``cfg_in_ready`` low from edge b + 3 until the
+                                 fourth edge after the pins are sampled high,
+                                 no response word taken in that window of a
+                                 fabric reset
+Response handshake               a word offered stays unchanged until taken,
+                                 and the next word of a response follows with
+                                 no gap
+================================ ===============================================
+
+4 Runs
+======
+
+The runs are the plusargs entries of the sign-off bench, each finished by
+``+period_ns``. The following table gives what each run does and the
+design-review case that it covers.
+
+=============================== ==================================================== ==================
+Run                             Content                                              Review case
+=============================== ==================================================== ==================
+``test=workload +seed=1``       marker sample for the latency, then skip period 64,  throughput and
+                                adaptation and estimation on band-limited noise with latency figures
+                                reads and writes of coefficients and segment terms;
+                                prints ``FIGURE latency_cycles`` and
+                                ``FIGURE samples_per_cycle``
+``test=resets +seed=2``         core, fabric and both resets in traffic, each kind   L2, S1, S3
+                                at minimum length started in each of 36 core cycles
+                                of a transfer, core and fabric resets inside a write
+                                packet, a reset pin falling 20 ps before a fabric
+                                edge during a pending write, both resets at minimum
+                                length from random states, accesses waiting for the
+                                first ready cycle after every reset
+``test=settings +seed=3``       skip period 64 and 1024, sequence length 64 and 1,   refused requests
+                                return delay 16 and 1 and changed with a strobe in
+                                flight, step shifts 0 and 15 with saturation, every
+                                kind of refused request with the register read
+                                before and after, range ends read back
+``test=backpressure +seed=4``   traffic under long ready holds, ready one cycle      S2
+                                after valid, random ready, gaps in ``cfg_in_valid``
+``test=o1 +seed=5``             alternating y with c_1 = -1, three amplitude steps   O1
+                                each giving one nonzero error, coefficients read
+                                back against the sign-data rule computed in the
+                                bench from the captured codes
+``test=o2 +seed=6``             one segment 3 LSB off, so = 6, noiseless references  O2
+                                at three fine positions; residual below 0.5 LSB
+``test=o3 +seed=7``             offset or gain write to the estimated entry placed   O3
+                                by its stamp at m - 1 to m + 8; the write-back is
+                                cancelled from m + 1 to m + 6 (value and count read
+                                back)
+``test=l1 +seed=8``             every register written, core reset in traffic,       L1
+                                every register read at its reset value, no strobe
+                                until calibration is enabled, then the first strobe
+                                P edges after the enable
+``test=l2 +seed=9``             sixteen resets of either domain at random fabric     L2
+                                phases with ``cfg_in_valid`` and ``cfg_out_ready``
+                                held high
+``test=l3 +seed=10``            return delay 16, a minimum-length core reset started L3
+                                in each of the 16 flight cycles of a strobe
+``test=mixed +seed=11``         random configuration of every register, random       general
+                                receivers and sender gaps, noise or random codes,
+                                range ends of tables and coefficients, core resets
+``test=testmode +seed=12``      ``test_mode`` high: the reset pins act directly,     synchronizer bypass
+                                core, fabric and both resets between traffic
+=============================== ==================================================== ==================
+
+All twelve runs take about 2 s together on the RTL (``make -f tb/Makefile
+bench``).
+
+5 Other checks
+==============
+
+The model's formulas and schedule are checked alone against hand-computed
+cases by ``make -f tb/Makefile model-check``. The four-state check
+(``make -f tb/Makefile xcheck``) simulates the RTL in Icarus from unknown
+flop contents, applies both resets at their minimum length, runs
+configuration traffic and a core reset, and fails when ``cal_valid``,
+``cal_fill``, ``adc_skip``, ``adc_ref_sel``, ``cfg_in_ready`` or
+``cfg_out_valid`` is unknown on any edge after the reset.
+``make -f tb/Makefile xcheck-fails`` runs it with the core reset pin left
+high and passes only if the check fails.
+
+The fill error is measured by ``make -f tb/Makefile fill-error`` (about a
+minute). Band-limited Gaussian noise at 1,200 LSB rms is converted and
+corrected by the model. The predictor starts from the least-squares solution
+with the coefficients held to the Q2.16 range, adapts with s = 0, 4 and then
+8 for 10^6 samples each, and is measured at s = 8 over two windows of
+4·10^5 samples. The results are given below.
+
+================================= ============ ============ ============== ==============
+Band                              Fill error   Prediction   Bounded least  Unbounded
+                                  (LSB rms)    gain (dB)    squares (dB)   optimum (dB)
+================================= ============ ============ ============== ==============
+5 to 204 MHz at 1,125 MS/s        133          19.1         19.1           35.2
+5 to 42 MHz at 183 MS/s           210          15.2         15.2           28.6
+================================= ============ ============ ============== ==============
+
+Started from zero coefficients at s = 0, the predictor reaches 17.7 dB and
+14.7 dB after 5·10^6 samples and is still rising slowly, because the
+band-limited input leaves some directions of the coefficient space with very
+small steps.

@@ -1,0 +1,5 @@
+# ------------------------------------------------------------------
+# ortalis_asap7.toml  Sign-off configuration, ASAP7 level
+# ------------------------------------------------------------------
+include = "signoff/ortalis_asap7.limits.toml"
+design  = "designs/ortalis_asap7.json"

@@ -1,0 +1,5 @@
+# ------------------------------------------------------------------
+# ortalis_ihp.toml  Sign-off configuration, IHP SG13G2 level
+# ------------------------------------------------------------------
+include = "signoff/ortalis_ihp.limits.toml"
+design  = "designs/ortalis_ihp.json"
