@@ -127,13 +127,20 @@ Run                             Content                                         
 ``test=o1 +seed=5``             alternating y with c_1 = -1, three amplitude steps   O1
                                 each giving one nonzero error, coefficients read
                                 back against the sign-data rule computed in the
-                                bench from the captured codes
+                                bench from the captured codes, then 48 fills whose
+                                exact sum lies within 8 of the rounding boundary,
+                                with random full-range coefficients and samples
 ``test=o2 +seed=6``             one segment 3 LSB off, so = 6, noiseless references  O2
-                                at three fine positions; residual below 0.5 LSB
-``test=o3 +seed=7``             offset or gain write to the estimated entry placed   O3
-                                by its stamp at m - 1 to m + 8; the write-back is
-                                cancelled from m + 1 to m + 6 (value and count read
-                                back)
+                                at three fine positions; residual below 0.5 LSB,
+                                then 64 references spread over all 32 segments
+                                with errors up to 40 LSB, so = 0 and 2, and the
+                                offsets read back while the write-backs land
+``test=o3 +seed=7``             each term of all 32 segment entries written in       O3
+                                alternating bit patterns and the other term read
+                                back, then an offset or gain write to the estimated
+                                entry placed by its stamp at m - 1 to m + 8; the
+                                write-back is cancelled from m + 1 to m + 6 (value
+                                and count read back)
 ``test=l1 +seed=8``             every register written, core reset in traffic,       L1
                                 every register read at its reset value, no strobe
                                 until calibration is enabled, then the first strobe
@@ -150,8 +157,22 @@ Run                             Content                                         
                                 core, fabric and both resets between traffic
 =============================== ==================================================== ==================
 
-All twelve runs take about 2 s together on the RTL (``make -f tb/Makefile
-bench``).
+All twelve runs take about 3 s together on the RTL (``make -f tb/Makefile
+bench``), with either kit's period.
+
+The rounding fills of ``test=o1`` arm a pattern of ten ADC codes ahead of
+the next reference conversion. The bench draws all coefficients and samples at
+random, then solves one coefficient, rotating over the taps, so that the
+exact sum falls just below the half for one trial in two and on or just above
+it for the other. Odd segments carry an offset of 1 LSB so that the solved tap
+sees an odd sample. Any error in a tap product's low bits then changes the
+fill, which the bench also compares with its own rounded sum.
+
+The all-segment pass of ``test=o2`` programs two levels per segment whose Q4
+codes differ in parity. With so = 0 a write-back does not depend on the stored
+offset, so a wrong bit lasts only until the next write-back to that segment,
+4,096 samples later at most. The offsets are therefore read in a loop that
+covers all 32 segments several times within each pass.
 
 5 Other checks
 ==============
@@ -185,3 +206,57 @@ Started from zero coefficients at s = 0, the predictor reaches 17.7 dB and
 14.7 dB after 5·10^6 samples and is still rising slowly, because the
 band-limited input leaves some directions of the coefficient space with very
 small steps.
+
+6 Mutation survivors
+====================
+
+The sign-off mutation check left the four survivors below. Each was applied to
+a copy of the RTL and run through all twelve runs.
+
+============================================ =========== ==========================================
+Mutant                                       Outcome     How
+============================================ =========== ==========================================
+``ortalis_correct.sv:78``, held bit 4 of     caught      ``test=o3``, offset 29 reads 0x15545 after
+segment 29's offset stuck at 0                           a gain write, written 0x15555
+``ortalis_predict.sv:108``,                  caught      ``test=o1``, rounding fills off by one
+``g_multiplier[5].fifth_sum[3]`` stuck at 1              (about 20 errors), also with tap 6
+``ortalis_schedule.sv:106``, bit 4 of the    equivalent  no output can change, see below
+next ``remaining`` stuck at 0
+``ortalis_correct.sv:290``, ``sum_valid``    equivalent  no output can change under resets of
+not reset                                                the specified length, see below
+============================================ =========== ==========================================
+
+The first mutant sits on the hold input of the write-back multiplexer, which
+the entry takes when a configuration write to its gain alone enables its
+clock. Such a write cleared bit 4 of offset 29. The estimator never takes that
+input, so write-backs alone cannot show it. ``test=o3`` now writes each term of
+every entry and reads the other back, with patterns that hold every bit at 1
+once and at 0 once.
+
+The generate index of ``g_multiplier`` is the tap number k, so the second
+mutant sits in the multiplier of c_5. Forcing the partial sum bit adds 8 to the
+product, that is 2^-13 of an output LSB. It shows only when the exact sum lies
+within 8 of the rounding boundary, which the rounding fills arrange.
+
+The countdown ``remaining`` holds bit 4 only as the value 16, right after a
+strobe that loads D = 16, since D is 1 to 16 and a write outside that range is
+refused. The mutant holds 0 in that cycle. The next edge decrements either
+value to 15, because 0 - 1 wraps to 31 and bit 4 is dropped, so both designs
+agree from then on. In the cycle where they differ, neither value is 1, so
+the return tag and ``strobe_in_flight`` (status bit 16) are unchanged. No new
+strobe can load the counter while one is in flight, as P is at least 64, and a
+core reset loads 0 in both designs. The proof would need the invariant that
+the delay register holds 1 to 16. Only ``scan_en`` high could load an
+unchecked delay, and ``scan_en`` is 0 in functional operation.
+
+Without its reset condition, ``sum_valid`` still loads ``product_valid`` at
+every edge, and ``product_valid`` is reset. The two designs therefore differ
+only in the cycle after the first edge of a core reset. Both readers of
+``sum_valid``, ``aligned_valid[1]`` in the output stage and ``level_active`` in
+the estimator, are reset at the next edge. Interface section 5.3 requires
+``core_rst_n`` to be low for at least four core cycles, and the logic reset
+then covers at least four edges, in test mode as well. Only a reset of a single
+edge, which the specification excludes, would let the stale valid bit reach
+``cal_valid``. The proof treats the reset pin as a free input, which admits
+that pulse. Every run already compares all outputs on every edge through and after
+its core resets, and none fails with this mutant.

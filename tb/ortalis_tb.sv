@@ -523,6 +523,13 @@ module ortalis_tb;
   int            marker_fine = 0;
   longint        marker_edge = 0;
 
+  // codes of the TAPS samples ahead of the next reference conversion
+  int            pattern_coarse [TAPS];
+  int            pattern_fine [TAPS];
+  bit            pattern_armed = 0;
+  bit            pattern_active = 0;
+  longint        pattern_edge = 0;
+
   always @(negedge core_clk) begin
     automatic longint capture = core_edge + 1;
     int     coarse;
@@ -532,6 +539,9 @@ module ortalis_tb;
       adc_pending = 1;
       adc_pending_edge = core_edge + adc_delay;
       adc_pending_index = adc_ref_sel;
+      pattern_active = pattern_armed;
+      pattern_armed = 0;
+      if (pattern_active) pattern_edge = adc_pending_edge;
     end
 
     adc_reference_at[capture & RING_MASK] = 0;
@@ -539,6 +549,9 @@ module ortalis_tb;
       adc.convert(adc_level[adc_pending_index], coarse, fine);
       adc_reference_at[capture & RING_MASK] = leak_check_on;
       adc_pending = 0;
+    end else if (adc_pending && pattern_active && capture >= adc_pending_edge - TAPS) begin
+      coarse = pattern_coarse[adc_pending_edge - capture - 1];
+      fine = pattern_fine[adc_pending_edge - capture - 1];
     end else if (marker_coarse >= 0) begin
       coarse = marker_coarse;
       fine = marker_fine;

@@ -455,6 +455,107 @@
           report_error($sformatf("O1 c_%0d reads %0d, sign-data rule gives %0d", k + 1, $signed(seen), accumulator[k] >>> 6));
       end
     end
+
+    test_rounding_fills();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Fills whose exact sum sits next to the rounding boundary
+  // ----------------------------------------------------------------
+  // Odd segments carry an offset of 1 LSB so that y takes both parities.
+  function automatic int pattern_sample(int coarse, int fine);
+    return corrected_sample(full_value(coarse, fine, (coarse % 2) * 256, GAIN_RESET));
+  endfunction
+
+  // Inverse of an odd number modulo 2^16
+  function automatic longint odd_inverse(longint value);
+    longint inverse = value & 65535;
+    repeat (5) inverse = (inverse * (2 - value * inverse)) & 65535;
+    return inverse;
+  endfunction
+
+  task automatic test_rounding_fills();
+    int        trials = 48;
+    int        fixed_tap;
+    int        sample [TAPS];
+    longint    coefficient [TAPS];
+    longint    rest;
+    longint    target;
+    longint    base;
+    longint    candidate;
+    longint    sum;
+    int        choices;
+    longint    expected [longint];
+    bit        placed;
+    outputs_t  seen;
+
+    write(ADDRESS_ENABLES, 0);
+    wait_core(20);
+    for (int c = 1; c < 32; c += 2) write(ADDRESS_OFFSET + c, 256);
+    program_level(0, 16, 0);
+    write(ADDRESS_SEQUENCE, 0);
+    write(ADDRESS_LENGTH, 1);
+    write(ADDRESS_PERIOD, 64);
+    write(ADDRESS_DELAY, 16);
+    adc_delay = 16;
+    signal_mode = SIGNAL_RANDOM;
+    write(ADDRESS_ENABLES, 1);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      fixed_tap = trial % TAPS;
+      placed = 0;
+
+      // random taps and samples, one tap solved for the boundary
+      while (!placed) begin
+        rest = 0;
+        for (int k = 0; k < TAPS; k++) begin
+          pattern_coarse[k] = rng.below(32);
+          pattern_fine[k] = rng.below(256);
+          if (k == fixed_tap) pattern_coarse[k] |= 1;
+          sample[k] = pattern_sample(pattern_coarse[k], pattern_fine[k]);
+          coefficient[k] = rng.between(-131072, 131071);
+          if (k != fixed_tap) rest += coefficient[k] * sample[k];
+        end
+
+        // just below the half for one trial in two, at or just above it otherwise
+        target = (trial % 2 == 0) ? 32767 - rng.below(8) : 32768 + rng.below(8);
+        base = (((target - rest) & 65535) * odd_inverse(sample[fixed_tap])) & 65535;
+        choices = 0;
+        for (int high = -2; high < 2; high++) begin
+          candidate = base + 65536 * high;
+          sum = rest + candidate * sample[fixed_tap];
+          if (sum > -(longint'(8000) <<< 16) && sum < (longint'(8000) <<< 16)
+              && (choices == 0 || rng.below(2) == 0)) begin
+            choices++;
+            coefficient[fixed_tap] = candidate;
+          end
+        end
+        placed = (choices != 0);
+      end
+
+      sum = 0;
+      for (int k = 0; k < TAPS; k++) begin
+        write(ADDRESS_COEFFICIENT + k, 32'(coefficient[k]));
+        sum += coefficient[k] * sample[k];
+      end
+      if ((sum & 65535) != target) report_error($sformatf("rounding trial %0d missed its target", trial));
+
+      // the pattern goes out ahead of the next reference conversion
+      pattern_armed = 1;
+      while (pattern_armed) @(posedge core_clk);
+      while (core_edge < pattern_edge + 12) @(posedge core_clk);
+      expected[pattern_edge] = round_half_up(sum, 16);
+    end
+    write(ADDRESS_ENABLES, 0);
+    wait_core(40);
+
+    foreach (expected[edge_number]) begin
+      seen = dut_out[(edge_number + 11) & RING_MASK];
+      if (!seen.fill || $signed(seen.data) != expected[edge_number])
+        report_error($sformatf("fill of edge %0d: fill %0d data %0d, rounded sum %0d", edge_number, seen.fill,
+                     $signed(seen.data), expected[edge_number]));
+    end
+    $display("rounding fills checked %0d", expected.size());
   endtask
 
   // ----------------------------------------------------------------
@@ -489,6 +590,78 @@
     end
     if (residual >= 0.5 || residual <= -0.5) report_error("O2 residual not below 0.5 LSB");
     if (gain < 65536 - 128 || gain > 65536 + 128) report_error("O2 gain moved more than 0.5 LSB at the segment ends");
+
+    test_all_segments();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Write-backs to all 32 segments, offsets read as they change
+  // ----------------------------------------------------------------
+  // Two levels per segment whose Q4 codes differ in parity, so that the
+  // low offset bits take both values in every segment.
+  task automatic test_all_segments();
+    int        fine_offset;
+    int        level;
+    int        delay = rng.between(1, 16);
+    longint    finish;
+    bit [31:0] seen;
+
+    write(ADDRESS_ENABLES, 0);
+    wait_core(20);
+    adc.randomize_errors(rng, 40.0, 0.02);
+    for (int r = 0; r < 64; r++) begin
+      fine_offset = rng.between(-80, 80);
+      adc_level[r] = 512.0 * (r % 32) - 7936.0 + 2.0 * fine_offset + adc.offset_error[r % 32];
+      level = ($rtoi(adc_level[r] * 16.0) & ~1) | (r / 32);
+      write(ADDRESS_LEVEL + r, 32'(level));
+      write(ADDRESS_SEQUENCE + r, r);
+    end
+    write(ADDRESS_LENGTH, 64);
+    write(ADDRESS_PERIOD, 64);
+    write(ADDRESS_DELAY, delay);
+    adc_delay = delay;
+    write(ADDRESS_OFFSET_SHIFT, 0);
+    write(ADDRESS_GAIN_SHIFT, 8);
+    write(ADDRESS_ENABLES, 5);
+
+    // one pass of the sequence takes 4096 samples
+    for (int pass = 0; pass < 4; pass++) begin
+      if (pass == 3) write(ADDRESS_OFFSET_SHIFT, 2);
+      finish = core_edge + 64 * 64;
+      while (core_edge < finish)
+        for (int c = 0; c < 32 && core_edge < finish; c++) read(ADDRESS_OFFSET + c, seen);
+    end
+    write(ADDRESS_ENABLES, 0);
+    wait_core(40);
+    for (int c = 0; c < 32; c++) read(ADDRESS_GAIN + c, seen);
+    read(ADDRESS_STATUS, seen);
+    $display("O2 write-backs over all segments: count %0d", seen[15:0]);
+  endtask
+
+  // ----------------------------------------------------------------
+  // A write to one term of a segment entry keeps the other
+  // ----------------------------------------------------------------
+  // Alternating bit patterns of both polarities, so that each held bit
+  // is 1 once and 0 once, and the entry ends at its reset values.
+  task automatic check_entry_terms();
+    bit [31:0] offset_value [3] = '{32'h00015555, 32'hFFFEAAAA, 32'h00000000};
+    bit [31:0] gain_value [3] = '{32'h0002AAAA, 32'h00015555, 32'(GAIN_RESET)};
+    bit [31:0] seen;
+
+    for (int c = 0; c < 32; c++) begin
+      write(ADDRESS_OFFSET + c, offset_value[0]);
+      for (int step = 0; step < 2; step++) begin
+        write(ADDRESS_GAIN + c, gain_value[step]);
+        read(ADDRESS_OFFSET + c, seen);
+        if (seen != offset_value[step])
+          report_error($sformatf("offset %0d reads 0x%08h after a gain write, written 0x%08h", c, seen, offset_value[step]));
+        write(ADDRESS_OFFSET + c, offset_value[step + 1]);
+        read(ADDRESS_GAIN + c, seen);
+        if (seen != gain_value[step])
+          report_error($sformatf("gain %0d reads 0x%08h after an offset write, written 0x%08h", c, seen, gain_value[step]));
+      end
+      write(ADDRESS_GAIN + c, gain_value[2]);
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -513,6 +686,8 @@
     bit [31:0] status_after;
     bit [31:0] data;
     bit        to_gain;
+
+    check_entry_terms();
 
     adc.offset_error[segment] = 2.0;
     adc.gain_error[segment] = 0.003;
