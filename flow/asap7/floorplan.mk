@@ -1,0 +1,8 @@
+# ==============================================================================
+# floorplan.mk  --  floorplan settings for ASAP7
+# ==============================================================================
+
+export CORE_UTIL_TARGET = 0.60
+export CORE_MARGIN_UM   = 1.08
+export IO_PLACER_H      = M4
+export IO_PLACER_V      = M5

@@ -1,0 +1,56 @@
+# ==============================================================================
+# place_repair.tcl  --  setup repair after detailed placement
+# ==============================================================================
+
+# Repair runs at both corners. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# repair_timing can leave long strings of rebuffer cells on side paths (one
+# IHP write-back path held 40 of them, -3.3 ns). Every rebuffer driven by
+# another rebuffer goes. An empty list would strip every buffer.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*rebuffer*" [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match "*rebuffer*" [[$driver getInst] getName]]} {
+                lappend chained [$inst getName]
+            }
+        }
+    }
+}
+if {[llength $chained]} {
+    remove_buffers {*}[lsort -unique $chained]
+    estimate_parasitics -placement
+}
+
+source flow/common/place_regions.tcl
+detailed_placement
+optimize_mirroring
+utl::info FLW 940 "placement violations [check_placement -verbose]"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Worst paths at the slow corner
+# ------------------------------------------------------------------------------
+set report $::env(REPORTS_DIR)/3_place_paths.rpt
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $report
+
+# ------------------------------------------------------------------------------
+# Threshold voltage mix (ASAP7 caps SLVT at 28% of the cells)
+# ------------------------------------------------------------------------------
+set cells 0
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    incr cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr flavours $vt }
+}
+dict for {vt count} $flavours {
+    utl::info FLW 941 [format "%sVT %d of %d cells (%.1f%%)" $vt $count $cells [expr {100.0 * $count / $cells}]]
+}

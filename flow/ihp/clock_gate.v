@@ -1,0 +1,19 @@
+// =============================================================================
+// clock_gate.v  --  clock gate mapped to the SG13G2 scan ICG
+// =============================================================================
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_icg (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

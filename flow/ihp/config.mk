@@ -1,0 +1,12 @@
+# ==============================================================================
+# config.mk  --  ORFS settings for ortalis_ihp
+# ==============================================================================
+
+export PLATFORM     = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SDC_FILE     = constraints/ortalis_ihp.sdc
+
+include flow/common/config.mk
+include flow/ihp/synth.mk
+include flow/ihp/floorplan.mk
+include flow/ihp/place.mk

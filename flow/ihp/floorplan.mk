@@ -1,0 +1,8 @@
+# ==============================================================================
+# floorplan.mk  --  floorplan settings for IHP SG13G2
+# ==============================================================================
+
+export CORE_UTIL_TARGET = 0.58
+export CORE_MARGIN_UM   = 7.56
+export IO_PLACER_H      = Metal3
+export IO_PLACER_V      = Metal2
