@@ -13,9 +13,9 @@ module ortalis_access
     output logic        acknowledge,
     output logic [31:0] read_data,
     output logic [15:0] stamp,
-    output logic        access_write,
-    output logic [8:0]  access_address,
-    output logic [31:0] access_data,
+    output logic [4:0]      access_write,
+    output logic [4:0][8:0] access_address,
+    output logic [31:0]     access_data,
     input  logic [31:0] segment_value,
     input  logic [31:0] coefficient_value,
     input  logic [31:0] level_value,
@@ -26,9 +26,10 @@ module ortalis_access
     // ----------------------------------------------------------------
     // Request handshake
     // ----------------------------------------------------------------
-    logic request_synchronized;
-    logic access_read;
-    logic issue;
+    logic        request_synchronized;
+    logic        writing;
+    logic        reading;
+    logic        issue;
     logic [15:0] edge_count;
 
     sync_cell u_request_sync (
@@ -38,20 +39,20 @@ module ortalis_access
     );
 
     // The access runs at edge E, one cycle after issue
-    assign issue = request_synchronized & ~acknowledge & ~access_write & ~access_read;
+    assign issue = request_synchronized & ~acknowledge & ~writing & ~reading;
 
     // edge_count holds E - R during the cycle that ends at edge E
     always_ff @(posedge core_clk) begin
         if (reset) begin
-            access_write <= 1'b0;
-            access_read  <= 1'b0;
-            acknowledge  <= 1'b0;
-            edge_count   <= 16'd1;
+            writing     <= 1'b0;
+            reading     <= 1'b0;
+            acknowledge <= 1'b0;
+            edge_count  <= 16'd1;
         end else begin
-            access_write <= issue & command_write;
-            access_read  <= issue & ~command_write;
-            edge_count   <= edge_count + 1'b1;
-            if (access_write | access_read) begin
+            writing     <= issue & command_write;
+            reading     <= issue & ~command_write;
+            edge_count  <= edge_count + 1'b1;
+            if (writing | reading) begin
                 acknowledge <= 1'b1;
             end else if (!request_synchronized) begin
                 acknowledge <= 1'b0;
@@ -59,11 +60,34 @@ module ortalis_access
         end
     end
 
-    // The command is held by the fabric while the request is high
+    // The command is held by the fabric while the request is high. The
+    // region is decoded here, one cycle ahead, to shorten the read path.
+    logic [4:0] access_region;
+
     always_ff @(posedge core_clk) begin
         if (issue) begin
-            access_address <= command_address;
-            access_data    <= command_data;
+            access_data   <= command_data;
+            access_region <= 5'd1 << command_address[8:6];
+        end
+    end
+
+    // Each unit gets its own copy of the write strobe and the address, kept
+    // apart so that no copy drives more than one unit's decoders.
+    for (genvar u = 0; u < 5; u++) begin : g_unit
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            if (reset) begin
+                access_write[u] <= 1'b0;
+            end else begin
+                access_write[u] <= issue & command_write;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            if (issue) begin
+                access_address[u] <= command_address;
+            end
         end
     end
 
@@ -72,22 +96,17 @@ module ortalis_access
     // ----------------------------------------------------------------
     logic [31:0] selected_value;
 
-    always_comb begin
-        case (access_address[8:6])
-            REGION_SEGMENT:     selected_value = segment_value;
-            REGION_COEFFICIENT: selected_value = coefficient_value;
-            REGION_LEVEL:       selected_value = level_value;
-            REGION_SEQUENCE:    selected_value = sequence_value;
-            REGION_CONTROL:     selected_value = control_value;
-            default:            selected_value = '0;
-        endcase
-    end
+    assign selected_value = ({32{access_region[REGION_SEGMENT]}} & segment_value)
+                          | ({32{access_region[REGION_COEFFICIENT]}} & coefficient_value)
+                          | ({32{access_region[REGION_LEVEL]}} & level_value)
+                          | ({32{access_region[REGION_SEQUENCE]}} & sequence_value)
+                          | ({32{access_region[REGION_CONTROL]}} & control_value);
 
     always_ff @(posedge core_clk) begin
-        if (access_write | access_read) begin
+        if (writing | reading) begin
             stamp <= edge_count;
         end
-        if (access_read) begin
+        if (reading) begin
             read_data <= selected_value;
         end
     end

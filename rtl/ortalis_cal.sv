@@ -63,9 +63,9 @@ module ortalis_cal #(
     logic        acknowledge;
     logic [31:0] read_data;
     logic [15:0] stamp;
-    logic        access_write;
-    logic [8:0]  access_address;
-    logic [31:0] access_data;
+    logic [4:0]      access_write;
+    logic [4:0][8:0] access_address;
+    logic [31:0]     access_data;
     logic [31:0] segment_value;
     logic [31:0] coefficient_value;
     logic [31:0] level_value;
@@ -134,8 +134,8 @@ module ortalis_cal #(
         .core_clk           (core_clk),
         .reset              (core_reset),
         .scan_en            (scan_en),
-        .access_write       (access_write),
-        .access_address     (access_address),
+        .access_write       (access_write[ortalis_pkg::REGION_CONTROL]),
+        .access_address     (access_address[ortalis_pkg::REGION_CONTROL]),
         .access_data        (access_data),
         .write_back_count   (write_back_count),
         .strobe_in_flight   (strobe_in_flight),
@@ -165,8 +165,8 @@ module ortalis_cal #(
         .skip_period        (skip_period),
         .sequence_length    (sequence_length),
         .return_delay       (return_delay),
-        .access_write       (access_write),
-        .access_address     (access_address),
+        .access_write       (access_write[ortalis_pkg::REGION_SEQUENCE]),
+        .access_address     (access_address[ortalis_pkg::REGION_SEQUENCE]),
         .access_data        (access_data),
         .adc_skip           (adc_skip),
         .adc_ref_sel        (adc_ref_sel),
@@ -201,8 +201,8 @@ module ortalis_cal #(
         .adc_coarse         (adc_coarse),
         .adc_fine           (adc_fine),
         .reference_tag      (reference_tag),
-        .access_write       (access_write),
-        .access_address     (access_address),
+        .access_write       (access_write[ortalis_pkg::REGION_SEGMENT]),
+        .access_address     (access_address[ortalis_pkg::REGION_SEGMENT]),
         .access_data        (access_data),
         .write_back_enable  (write_back_enable),
         .write_back_segment (write_back_segment),
@@ -241,8 +241,8 @@ module ortalis_cal #(
         .sum_gain           (sum_gain),
         .sum_above          (sum_above),
         .sum_below          (sum_below),
-        .access_write       (access_write),
-        .access_address     (access_address),
+        .access_write       (access_write[ortalis_pkg::REGION_LEVEL]),
+        .access_address     (access_address[ortalis_pkg::REGION_LEVEL]),
         .access_data        (access_data),
         .write_back_enable  (write_back_enable),
         .write_back_segment (write_back_segment),
@@ -287,8 +287,8 @@ module ortalis_cal #(
         .error             (error),
         .error_usable      (error_usable),
         .sample_sign       (sample_sign),
-        .access_write      (access_write),
-        .access_address    (access_address),
+        .access_write      (access_write[ortalis_pkg::REGION_COEFFICIENT]),
+        .access_address    (access_address[ortalis_pkg::REGION_COEFFICIENT]),
         .access_data       (access_data),
         .accumulator       (accumulator),
         .read_value        (coefficient_value)

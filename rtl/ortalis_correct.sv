@@ -66,7 +66,7 @@ module ortalis_correct
             .gated_clk   (entry_clock)
         );
 
-        // Configuration wins over the estimator
+        // A configuration write to either term drops the whole write-back
         always_ff @(posedge entry_clock) begin
             if (reset) begin
                 offset_entry <= '0;
@@ -74,12 +74,12 @@ module ortalis_correct
             end else begin
                 if (offset_write) begin
                     offset_entry <= access_data[17:0];
-                end else if (estimate_write) begin
+                end else if (estimate_write & ~gain_write) begin
                     offset_entry <= write_back_offset;
                 end
                 if (gain_write) begin
                     gain_entry <= access_data[17:0];
-                end else if (estimate_write) begin
+                end else if (estimate_write & ~offset_write) begin
                     gain_entry <= write_back_gain;
                 end
             end

@@ -73,9 +73,8 @@ module ortalis_estimate
     // ----------------------------------------------------------------
     // The reference index stays in place until the next reference
     // conversion, at least 49 samples later, so it is read here directly.
-    // The level is stored plus 8, which is the 2^14 held in full_value.
     logic [17:0] selected_level;
-    logic [18:0] level_biased;
+    logic [17:0] level_read;
     logic [30:0] level_value;
     logic [4:0]  level_segment;
     logic [17:0] level_offset;
@@ -88,7 +87,7 @@ module ortalis_estimate
     assign selected_level = level_table[reference_index];
 
     always_ff @(posedge core_clk) begin
-        level_biased  <= 19'(signed'(selected_level)) + 19'd8;
+        level_read    <= selected_level;
         level_value   <= full_value;
         level_segment <= sum_segment;
         level_offset  <= sum_offset;
@@ -110,8 +109,16 @@ module ortalis_estimate
     // ----------------------------------------------------------------
     // Reference error and steps, m + 5
     // ----------------------------------------------------------------
-    // The gain step is inverted here for a negative d, and the +1 that
-    // completes the negation is added at m + 6 as a carry.
+    // full_value holds v + 2^14, so the error is L * 2^11 + ~full_value
+    // + 2^14 + 1, summed as three rows. The gain step is inverted here for
+    // a negative d, and the +1 that completes the negation is added at
+    // m + 6 as a carry.
+    localparam logic [31:0] ERROR_CONSTANT = 32'h0000_4001;
+
+    logic [31:0]        level_row;
+    logic [31:0]        value_row;
+    logic [31:0]        error_sum;
+    logic [31:0]        error_majority;
     logic signed [31:0] reference_error;
     logic signed [24:0] scaled_error;
     logic signed [31:0] gain_shifted;
@@ -124,7 +131,11 @@ module ortalis_estimate
     logic               step_active;
     logic               step_written;
 
-    assign reference_error = {{2{level_biased[18]}}, level_biased, 11'd0} - {level_value[30], level_value};
+    assign level_row       = {{3{level_read[17]}}, level_read, 11'd0};
+    assign value_row       = ~{level_value[30], level_value};
+    assign error_sum       = level_row ^ value_row ^ ERROR_CONSTANT;
+    assign error_majority  = (level_row & value_row) | (level_row & ERROR_CONSTANT) | (value_row & ERROR_CONSTANT);
+    assign reference_error = error_sum + (error_majority << 1);
     assign scaled_error    = reference_error[31:7];
     assign gain_shifted    = reference_error >>> gain_shift;
 
@@ -191,14 +202,20 @@ module ortalis_estimate
         end
     end
 
-    // A configuration write to the segment from m + 1 to m + 6 cancels it
+    // A configuration write to the segment from m + 1 to m + 5 cancels it
+    // here. The table itself drops the write-back when the configuration
+    // writes the entry at m + 6, which keeps the access decode off this
+    // enable.
+    logic write_back_lost;
+
     assign write_back_segment = step_segment;
-    assign write_back_enable  = step_active & estimation_enable & ~step_written & ~(segment_write & (access_address[4:0] == step_segment));
+    assign write_back_enable  = step_active & estimation_enable & ~step_written;
+    assign write_back_lost    = segment_write & (access_address[4:0] == step_segment);
 
     always_ff @(posedge core_clk) begin
         if (reset) begin
             write_back_count <= '0;
-        end else if (write_back_enable) begin
+        end else if (write_back_enable & ~write_back_lost) begin
             write_back_count <= write_back_count + 1'b1;
         end
     end

@@ -4,7 +4,7 @@
 package ortalis_pkg;
 
     // Predictor size
-    localparam int TAPS = 10;
+    localparam int TAPS = 8;
 
     // Address regions, access_address[8:6]
     localparam logic [2:0] REGION_SEGMENT     = 3'd0;

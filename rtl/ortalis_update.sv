@@ -19,9 +19,10 @@ module ortalis_update #(
     output logic [31:0]            read_value
 );
 
-    // The add at p + 14 takes the sign of y[p-k], which sits at delay
-    // position k + 11 after edge p + 13.
-    localparam int SIGN_LAG  = 11;
+    // The add at p + 14 takes the sign of y[p-k]. It is applied as the
+    // band copy is made at p + 13, when the sign sits at delay position
+    // k + 10, which keeps the inversion out of the accumulator loop.
+    localparam int SIGN_LAG  = 10;
     localparam int SIGN_LAST = TAPS + SIGN_LAG;
     localparam int RUN_WIDTH = 5;
 
@@ -52,28 +53,6 @@ module ortalis_update #(
     end
 
     // ----------------------------------------------------------------
-    // Band copies, p + 13
-    // ----------------------------------------------------------------
-    logic [TAPS:1][23:0] error_band;
-    logic                update_pending;
-
-    // One copy per band, kept apart so that each drives its own band
-    for (genvar k = 1; k <= TAPS; k++) begin : g_band
-        (* keep *)
-        always_ff @(posedge core_clk) begin
-            error_band[k] <= step;
-        end
-    end
-
-    always_ff @(posedge core_clk) begin
-        if (reset) begin
-            update_pending <= 1'b0;
-        end else begin
-            update_pending <= update_ready;
-        end
-    end
-
-    // ----------------------------------------------------------------
     // Sign delay line beyond the sample delay line
     // ----------------------------------------------------------------
     logic [SIGN_LAST:TAPS+1] sign_line;
@@ -91,6 +70,34 @@ module ortalis_update #(
             assign sign_at[j] = sample_sign[j];
         end else begin : g_line
             assign sign_at[j] = sign_line[j];
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // Band copies, p + 13
+    // ----------------------------------------------------------------
+    logic [TAPS:1][23:0] error_band;
+    logic [TAPS:1]       band_negative;
+    logic                update_pending;
+
+    // One copy per band, kept apart so that each drives its own band
+    for (genvar k = 1; k <= TAPS; k++) begin : g_band
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            band_negative[k] <= sign_at[k + SIGN_LAG];
+            if (sign_at[k + SIGN_LAG]) begin
+                error_band[k] <= ~step;
+            end else begin
+                error_band[k] <= step;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            update_pending <= 1'b0;
+        end else begin
+            update_pending <= update_ready;
         end
     end
 
@@ -115,15 +122,11 @@ module ortalis_update #(
     );
 
     for (genvar k = 1; k <= TAPS; k++) begin : g_tap
-        logic               negative;
-        logic signed [24:0] operand;
         logic signed [24:0] total;
         logic signed [23:0] saturated;
 
         assign tap_write[k] = region_write & (access_address[5:0] == 6'(k - 1));
-        assign negative     = sign_at[k + SIGN_LAG];
-        assign operand      = negative ? ~25'(signed'(error_band[k])) : 25'(signed'(error_band[k]));
-        assign total        = 25'(signed'(accumulator[k])) + operand + 25'(negative);
+        assign total        = 25'(signed'(accumulator[k])) + 25'(signed'(error_band[k])) + 25'(band_negative[k]);
 
         always_comb begin
             if (total[24] != total[23]) begin

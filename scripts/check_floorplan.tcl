@@ -203,5 +203,20 @@ check scan_balance [expr {$spread <= 0.01}] [format "core chains within %.2f%%" 
 check scan_domains [expr {![llength $crossing] && ![llength $open]}] "crossing: {$crossing}, not reaching scan_out: {$open}"
 check scan_coverage [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on chains"
 
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+check supplies [expr {![llength $unconnected]}] "[llength $unconnected] supply pins off the grid nets [lrange $unconnected 0 3]"
+
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
 exit [expr {$failures ? 1 : 0}]

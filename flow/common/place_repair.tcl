@@ -29,6 +29,9 @@ if {[llength $chained]} {
 source flow/common/place_regions.tcl
 detailed_placement
 optimize_mirroring
+
+# Repair buffers come after the floorplan's supply connection
+global_connect
 utl::info FLW 940 "placement violations [check_placement -verbose]"
 estimate_parasitics -placement
 
