@@ -71,7 +71,7 @@ define stage
 	fi
 endef
 
-.PHONY: all yosys synth floorplan place check check-slices clean
+.PHONY: all yosys synth floorplan place check check-slices ci clean
 all: place
 
 # ------------------------------------------------------------------------------
@@ -113,6 +113,12 @@ check:
 
 check-slices:
 	@ODB=$(RESULTS)/3_place.odb SITES=$(RESULTS)/slice_sites.csv $(OPENROAD) scripts/check_slices.tcl
+
+# ------------------------------------------------------------------------------
+# Checks at every landing
+# ------------------------------------------------------------------------------
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

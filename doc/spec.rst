@@ -227,8 +227,8 @@ have seen the request fall before the fabric side can load a new command.
 ============
 
 The Q2.16 format clips the best predictors of both bands, so the fill error
-is set by the clipped predictor rather than by the number of taps. The
-following table gives the fill error reached by the model at ``TAPS`` = 10 on
+is set by the clipped predictor more than by the number of taps. The
+following table gives the fill error reached by the model at ``TAPS`` = 8 on
 band-limited Gaussian noise of 1,200 LSB rms (``make -f tb/Makefile
 fill-error``). The adaptation was started from the least-squares predictor
 held to plus or minus 2 and run at step shifts of 0, 4 and 8 for one million
@@ -238,12 +238,88 @@ within 0.02 dB.
 =========================== ============ ================ ================ =================
 Band                        Fill error   Prediction gain  Best within ±2   Unclipped optimum
 =========================== ============ ================ ================ =================
-5 to 204 MHz at 1,125 MS/s  133 LSB rms  19.1 dB          19.1 dB          35.2 dB
-5 to 42 MHz at 183 MS/s     210 LSB rms  15.2 dB          15.2 dB          28.6 dB
+5 to 204 MHz at 1,125 MS/s  147 LSB rms  18.2 dB          18.2 dB          33.5 dB
+5 to 42 MHz at 183 MS/s     229 LSB rms  14.4 dB          14.4 dB          27.6 dB
 =========================== ============ ================ ================ =================
 
 The LMS settles on the bounded least-squares predictor. The clipping costs
-16.1 dB and 13.4 dB of prediction gain against the unclipped optimum. From
-zero coefficients at a step shift of 0, the adaptation reaches only 17.7 dB
+15.3 dB and 13.2 dB of prediction gain against the unclipped optimum. The
+same measurement at ``TAPS`` = 10 gave 133 and 210 LSB rms (19.1 and 15.2 dB),
+so the two taps removed for size cost about 1 dB in each band. From zero
+coefficients at a step shift of 0, the 10-tap adaptation reached only 17.7 dB
 and 14.7 dB after five million samples, so a product should load a start
 predictor through the configuration port.
+
+7 Size
+======
+
+The tap count was set from the first synthesis of both kits (run P1). One
+tap costs about 2,270 cells on ASAP7 and 2,150 on IHP. At ``TAPS`` = 10 the
+two kits gave 49,033 and 42,460 cells against the planned 46,000 and 30,000.
+``TAPS`` = 8 comes nearest both together and is the design's value. The
+synthesized counts per unit at ``TAPS`` = 8, with scan flops, are listed below
+(run P2).
+
+============ ====== =========== =========== ======
+Unit         Region ASAP7 cells IHP cells   Flops
+============ ====== =========== =========== ======
+u_correct    west   14,187      11,820      1,445
+u_estimate   west   7,532       6,517       1,427
+u_schedule   west   2,418       2,007       484
+u_fabric     west   783         752         150
+u_access     west   683         701         155
+u_registers  west   307         282         39
+u_predict    array  12,330      13,380      1,122
+u_update     array  3,705       3,669       418
+u_output     east   432         297         144
+total               42,408      39,460      5,390
+============ ====== =========== =========== ======
+
+IHP stays 32% over its planned size at the smallest accepted tap count. The
+segment table, the level table and the reference sequence hold 2,700 flops,
+each with a write multiplexer, and their read multiplexers span 32 and 64
+entries. These units are three times the plan's estimate on both kits.
+
+8 Floorplan
+===========
+
+The die is a 1.6:1 rectangle, long side west to east, sized so that the
+synthesized cell area with scan flops fills 60% (ASAP7) or 58% (IHP) of the
+core. The regions follow the data flow. Their widths follow the synthesized
+area of their units, with the east strip at least 4% of the core width.
+
+=========== ============== ============== ==================================
+Region      ASAP7 width    IHP width      Units
+=========== ============== ============== ==================================
+west        73.2 um        840.5 um       u_correct, u_estimate, u_schedule,
+                                          u_registers, u_access, u_fabric
+array       45.0 um        481.9 um       u_predict, u_update
+east        4.9 um         55.2 um        u_output
+=========== ============== ============== ==================================
+
+In the tap array each bit of weight has one column, least significant at the
+west, and each tap has one band of rows, tap 1 at the south. A band holds the
+tap's delay-line register, accumulator, product register and adder-tree
+registers, each group in its own rows. The slice placement script finds
+these registers by name, places them at computed sites on both kits, writes
+the table of sites and sets them firm.
+
+``core_clk`` enters on the south edge below the boundary between the west
+region and the tap array, because most of its sinks lie in those two
+regions. The ``cfg_*`` pins, ``fab_clk`` and ``fab_rst_n`` sit on the north
+edge above the west region, and the fabric logic sits below them.
+
+The signal layers are M1 to M7 (ASAP7) and Metal1 to Metal5 (IHP). The grid
+uses followpin rails with stripes on TopMetal1 and TopMetal2 on IHP. On ASAP7
+the grid has M9 stripes only so far, because the M8 stripes of the plan
+could not be drawn without the flow's grid generator stopping.
+
+9 Sign-off
+==========
+
+Each level is signed off by the ``signoff`` command with
+``signoff/NAME.toml``, which includes the specification's limits in
+``signoff/NAME.limits.toml``, in the modes ``func`` and ``shift``. The block
+is flat, so flat timing across a hierarchy does not apply. The targets that
+the command does not measure (utilization, outline, pin sides, chains,
+slice placement, SLVT share) are held by the project's own scripts.

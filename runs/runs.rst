@@ -1,0 +1,39 @@
+.. ------------------------------------------------------------------
+.. runs.rst  Table of flow runs
+.. ------------------------------------------------------------------
+
+==================
+Ortalis-CAL Runs
+==================
+
+1 Table
+=======
+
+Each run that decided something is listed below, with its stage, the commit
+it was made from and its main figures. Slack is the worst setup slack in
+``func`` mode at the slow corner, with ideal clocks, placement parasitics,
+5% derates and the specification's uncertainty. Hold is not judged before
+the clock tree is built, and overflow and DRC counts need global and detailed
+routing, which no run has reached yet.
+
+=== ===== ======= ==== ========= ======== ======= ==== ======== === ===========
+Run Kit   Commit  TAPS Stage     WNS      TNS     Hold Overflow DRC Cell area
+=== ===== ======= ==== ========= ======== ======= ==== ======== === ===========
+P1  asap7 1e70fac 10   placement -27.5 ps -283 ps n/a  n/a      n/a 6,030 um2
+P1  ihp   1e70fac 10   placement -0.74 ns -529 ns n/a  n/a      n/a 620,567 um2
+P2  asap7 82571cf 8    placement +0.3 ps  0       n/a  n/a      n/a 5,239 um2
+P2  ihp   82571cf 8    placement -0.43 ns -163 ns n/a  n/a      n/a 569,941 um2
+=== ===== ======= ==== ========= ======== ======= ==== ======== === ===========
+
+The cell areas are those of the synthesized netlist with scan flops. The
+records of section 2 give the cause and fix behind each step.
+
+2 Records
+=========
+
+============================ ================================================
+Record                       Subject
+============================ ================================================
+``p1_first_placement.rst``   first placement of both kits at ``TAPS`` = 10
+``p2_taps_and_paths.rst``    ``TAPS`` = 8, read path, supply connection
+============================ ================================================

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# ci.sh  Checks made at every landing
+# ------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+result() {
+    if [ "$2" -eq 0 ]; then
+        echo "PASS  $1"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $1 (build/ci/$1.txt)"
+        tail -20 "build/ci/$1.txt"
+        failed=$((failed + 1))
+    fi
+}
+
+# Function checks and the flow side by side
+for level in asap7 ihp; do
+    signoff run signoff/ortalis_$level.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/$level.function > build/ci/function_$level.txt 2>&1 &
+    eval "function_$level=$!"
+    make place KIT=$level NUM_CORES=4 > build/ci/place_$level.txt 2>&1 &
+    eval "place_$level=$!"
+done
+
+for level in asap7 ihp; do
+    eval "wait \$function_$level"; result function_$level $?
+done
+for level in asap7 ihp; do
+    eval "wait \$place_$level"; result place_$level $?
+done
+
+# Constraints on the placed database, floorplan and scan targets
+for level in asap7 ihp; do
+    platform=$([ $level = asap7 ] && echo asap7 || echo ihp-sg13g2)
+    odb=build/$level/results/$platform/ortalis_cal/base/3_place.odb
+    signoff run signoff/ortalis_$level.toml --early "$odb" \
+        --out build/signoff/$level.early > build/ci/early_$level.txt 2>&1
+    status=$?
+    grep -q "^SIGNOFF PARTIAL" build/ci/early_$level.txt || status=1
+    result early_$level $status
+    make check KIT=$level > build/ci/floorplan_$level.txt 2>&1
+    result floorplan_$level $?
+    make check-slices KIT=$level > build/ci/slices_$level.txt 2>&1
+    result slices_$level $?
+done
+
+# Four-state check of the control outputs
+make -f tb/Makefile xcheck > build/ci/xcheck.txt 2>&1
+result xcheck $?
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
