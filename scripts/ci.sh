@@ -21,15 +21,17 @@ result() {
 
 # Function checks and the flow side by side
 for level in asap7 ihp; do
-    signoff run signoff/ortalis_$level.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/$level.function > build/ci/function_$level.txt 2>&1 &
-    eval "function_$level=$!"
     make place KIT=$level NUM_CORES=4 > build/ci/place_$level.txt 2>&1 &
     eval "place_$level=$!"
 done
 
+# The two function runs go one after the other. Run side by side, the
+# mutation check of one once failed to start a bench script ("Text file
+# busy").
 for level in asap7 ihp; do
-    eval "wait \$function_$level"; result function_$level $?
+    signoff run signoff/ortalis_$level.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/$level.function > build/ci/function_$level.txt 2>&1
+    result function_$level $?
 done
 for level in asap7 ihp; do
     eval "wait \$place_$level"; result place_$level $?

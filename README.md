@@ -39,6 +39,8 @@ comes from (`runs/runs.rst`).
 | Scan chains | 7 + 1, within 1% | 7 x 722 to 723, 145 | 7 + 1, within 1% | 7 x 721, 145 | P2, 82571cf |
 | Signal layers | M1 to M7 | M2 to M7 set | Metal1 to Metal5 | Metal2 to Metal5 set | P2, 82571cf |
 | Power grid | M8 and M9 | M9 only (open) | TopMetal1 and 2 | TopMetal1 and 2 | P2, 82571cf |
+| RTL coverage | 90% lines and branches | 99.4%, 99.0% | | same RTL | CI, 756b360 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | | same RTL | CI, 756b360 |
 | Hold, IR drop, DRC, LVS | | not run | | not run | |
 
 ## Closed and open
@@ -69,7 +71,10 @@ The test command is `make ci`. It runs, side by side, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels and the flow through
 placement on both kits, then `signoff run --early` on each placed database,
 the floorplan and scan check, the slice placement check and the Icarus
-four-state check, and ends with a line of passed and failed counts.
+four-state check, and ends with a line of passed and failed counts. It took
+about 14 minutes on 15 cores at commit 756b360. The two function runs go one
+after the other, because run side by side the mutation check once failed to
+start a bench script ("Text file busy").
 
 | Command | Effect |
 |---|---|
