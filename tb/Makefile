@@ -26,6 +26,7 @@ RUNS := "+test=workload +seed=1" "+test=resets +seed=2" "+test=settings +seed=3"
 # Testbench on the RTL
 # ------------------------------------------------------------------
 $(OUT)/bench/Vortalis_tb: $(RTL) $(MODEL) $(BENCH) $(ROOT)/tb/ortalis_tb_tests.svh
+	@mkdir -p $(OUT)
 	$(VERILATOR) -I$(ROOT)/rtl -I$(ROOT)/tb $(RTL) $(MODEL) $(BENCH) --top-module ortalis_tb \
 	    -Mdir $(OUT)/bench > $(OUT)/bench.build.log 2>&1 || { tail -20 $(OUT)/bench.build.log; exit 1; }
 
@@ -47,6 +48,7 @@ bench: $(OUT)/bench/Vortalis_tb
 # Model formulas and schedule
 # ------------------------------------------------------------------
 model-check:
+	@mkdir -p $(OUT)
 	$(VERILATOR) $(ROOT)/rtl/ortalis_pkg.sv $(MODEL) $(ROOT)/tests/model/model_check.sv \
 	    --top-module model_check -Mdir $(OUT)/model > $(OUT)/model.build.log 2>&1
 	$(OUT)/model/Vmodel_check | grep '^MODEL'
@@ -56,6 +58,7 @@ model-check:
 # Fill error on band-limited noise, about a minute
 # ------------------------------------------------------------------
 fill-error:
+	@mkdir -p $(OUT)
 	$(VERILATOR) -O3 $(ROOT)/rtl/ortalis_pkg.sv $(MODEL) $(ROOT)/tb/adc_stimulus_pkg.sv \
 	    $(ROOT)/tb/fill_error.sv --top-module fill_error -Mdir $(OUT)/fill > $(OUT)/fill.build.log 2>&1
 	$(OUT)/fill/Vfill_error | grep -v '^- '
