@@ -27,6 +27,8 @@ module ortalis_access
     // Request handshake
     // ----------------------------------------------------------------
     logic        request_synchronized;
+    logic        staged;
+    logic        staged_write;
     logic        writing;
     logic        reading;
     logic        issue;
@@ -38,19 +40,23 @@ module ortalis_access
         .q   (request_synchronized)
     );
 
-    // The access runs at edge E, one cycle after issue
-    assign issue = request_synchronized & ~acknowledge & ~writing & ~reading;
+    // The command is staged one cycle ahead of the strobe, so that every
+    // unit decodes its entry selects into registers before the access runs
+    // at edge E, two cycles after issue.
+    assign issue = request_synchronized & ~acknowledge & ~staged & ~writing & ~reading;
 
     // edge_count holds E - R during the cycle that ends at edge E
     always_ff @(posedge core_clk) begin
         if (reset) begin
+            staged      <= 1'b0;
             writing     <= 1'b0;
             reading     <= 1'b0;
             acknowledge <= 1'b0;
             edge_count  <= 16'd1;
         end else begin
-            writing     <= issue & command_write;
-            reading     <= issue & ~command_write;
+            staged      <= issue;
+            writing     <= staged & staged_write;
+            reading     <= staged & ~staged_write;
             edge_count  <= edge_count + 1'b1;
             if (writing | reading) begin
                 acknowledge <= 1'b1;
@@ -60,12 +66,12 @@ module ortalis_access
         end
     end
 
-    // The command is held by the fabric while the request is high. The
-    // region is decoded here, one cycle ahead, to shorten the read path.
+    // The command is held by the fabric while the request is high
     logic [4:0] access_region;
 
     always_ff @(posedge core_clk) begin
         if (issue) begin
+            staged_write  <= command_write;
             access_data   <= command_data;
             access_region <= 5'd1 << command_address[8:6];
         end
@@ -79,7 +85,7 @@ module ortalis_access
             if (reset) begin
                 access_write[u] <= 1'b0;
             end else begin
-                access_write[u] <= issue & command_write;
+                access_write[u] <= staged & staged_write;
             end
         end
 

@@ -39,13 +39,19 @@ module ortalis_correct
     // ----------------------------------------------------------------
     // Segment table
     // ----------------------------------------------------------------
-    logic [31:0][17:0] offset_table;
-    logic [31:0][17:0] gain_table;
+    logic [31:0][8:0]  offset_low_table;
+    logic [31:0][8:0]  offset_high_table;
+    logic [31:0][8:0]  gain_low_table;
+    logic [31:0][8:0]  gain_high_table;
+    logic [31:0][17:0] offset_access;
+    logic [31:0][17:0] gain_access;
     logic              region_write;
 
     assign region_write = access_write & (access_address[8:6] == REGION_SEGMENT);
 
     for (genvar c = 0; c < 32; c++) begin : g_entry
+        logic        offset_select;
+        logic        gain_select;
         logic        offset_write;
         logic        gain_write;
         logic        estimate_write;
@@ -54,8 +60,14 @@ module ortalis_correct
         logic [17:0] offset_entry;
         logic [17:0] gain_entry;
 
-        assign offset_write   = region_write & ~access_address[5] & (access_address[4:0] == 5'(c));
-        assign gain_write     = region_write & access_address[5] & (access_address[4:0] == 5'(c));
+        // The address is staged a cycle before the strobe
+        always_ff @(posedge core_clk) begin
+            offset_select <= (access_address[8:5] == 4'd0) & (access_address[4:0] == 5'(c));
+            gain_select   <= (access_address[8:5] == 4'd1) & (access_address[4:0] == 5'(c));
+        end
+
+        assign offset_write   = access_write & offset_select;
+        assign gain_write     = access_write & gain_select;
         assign estimate_write = write_back_enable & (write_back_segment == 5'(c));
         assign entry_enable   = reset | offset_write | gain_write | estimate_write;
 
@@ -85,17 +97,31 @@ module ortalis_correct
             end
         end
 
-        assign offset_table[c] = offset_entry;
-        assign gain_table[c]   = gain_entry;
+        assign offset_low_table[c]  = offset_entry[8:0];
+        assign offset_high_table[c] = offset_entry[17:9];
+        assign gain_low_table[c]    = gain_entry[8:0];
+        assign gain_high_table[c]   = gain_entry[17:9];
+        assign offset_access[c]     = offset_select ? offset_entry : 18'd0;
+        assign gain_access[c]       = gain_select ? gain_entry : 18'd0;
     end
 
     // ----------------------------------------------------------------
     // Input register, m
     // ----------------------------------------------------------------
-    logic [4:0] input_coarse;
-    logic [7:0] input_fine;
-    logic       input_valid;
-    logic [4:0] warmup;
+    logic [4:0]      input_coarse;
+    logic [3:0][4:0] table_coarse;
+    logic [7:0]      input_fine;
+    logic            input_valid;
+    logic [4:0]      warmup;
+
+    // Four copies of the coarse code select the table halves, which keeps
+    // the fanout of each copy to one 9-bit quarter of the read.
+    for (genvar i = 0; i < 4; i++) begin : g_select
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            table_coarse[i] <= adc_coarse;
+        end
+    end
 
     always_ff @(posedge core_clk) begin
         input_coarse <= adc_coarse;
@@ -135,8 +161,8 @@ module ortalis_correct
     logic        read_reference;
     logic        read_written;
 
-    assign selected_offset = offset_table[input_coarse];
-    assign selected_gain   = gain_table[input_coarse];
+    assign selected_offset = {offset_high_table[table_coarse[1]], offset_low_table[table_coarse[0]]};
+    assign selected_gain   = {gain_high_table[table_coarse[3]], gain_low_table[table_coarse[2]]};
     assign centre_upper    = {2'd0, input_coarse} + CONSTANT_TERM[30:24];
 
     // Sign bits of the four Booth digits of d = fine - 128
@@ -301,18 +327,19 @@ module ortalis_correct
     // ----------------------------------------------------------------
     // Configuration read
     // ----------------------------------------------------------------
+    // At most one entry select is high, so the read is an OR of all entries
     logic [17:0] access_offset;
     logic [17:0] access_gain;
 
-    assign access_offset = offset_table[access_address[4:0]];
-    assign access_gain   = gain_table[access_address[4:0]];
-
     always_comb begin
-        if (access_address[5]) begin
-            read_value = {14'd0, access_gain};
-        end else begin
-            read_value = {{14{access_offset[17]}}, access_offset};
+        access_offset = '0;
+        access_gain   = '0;
+        for (int c = 0; c < 32; c++) begin
+            access_offset = access_offset | offset_access[c];
+            access_gain   = access_gain | gain_access[c];
         end
     end
+
+    assign read_value = {{14{access_offset[17]}}, access_offset} | {14'd0, access_gain};
 
 endmodule

@@ -35,19 +35,24 @@ module ortalis_estimate
     // Level table
     // ----------------------------------------------------------------
     logic [63:0][17:0] level_table;
-    logic              region_write;
+    logic [63:0][17:0] level_access;
     logic              segment_write;
 
-    assign region_write  = access_write & (access_address[8:6] == REGION_LEVEL);
     assign segment_write = access_write & (access_address[8:6] == REGION_SEGMENT);
 
     for (genvar r = 0; r < 64; r++) begin : g_entry
+        logic        entry_select;
         logic        entry_write;
         logic        entry_enable;
         logic        entry_clock;
         logic [17:0] level_entry;
 
-        assign entry_write  = region_write & (access_address[5:0] == 6'(r));
+        // The address is staged a cycle before the strobe
+        always_ff @(posedge core_clk) begin
+            entry_select <= (access_address[8:6] == REGION_LEVEL) & (access_address[5:0] == 6'(r));
+        end
+
+        assign entry_write  = access_write & entry_select;
         assign entry_enable = reset | entry_write;
 
         clock_gate u_gate (
@@ -65,7 +70,8 @@ module ortalis_estimate
             end
         end
 
-        assign level_table[r] = level_entry;
+        assign level_table[r]  = level_entry;
+        assign level_access[r] = entry_select ? level_entry : 18'd0;
     end
 
     // ----------------------------------------------------------------
@@ -223,6 +229,15 @@ module ortalis_estimate
     // ----------------------------------------------------------------
     // Configuration read
     // ----------------------------------------------------------------
-    assign read_value = 32'(signed'(level_table[access_address[5:0]]));
+    logic [17:0] access_level;
+
+    always_comb begin
+        access_level = '0;
+        for (int r = 0; r < 64; r++) begin
+            access_level = access_level | level_access[r];
+        end
+    end
+
+    assign read_value = {{14{access_level[17]}}, access_level};
 
 endmodule

@@ -26,17 +26,21 @@ module ortalis_schedule
     // Reference sequence
     // ----------------------------------------------------------------
     logic [63:0][5:0] sequence_table;
-    logic             region_write;
-
-    assign region_write = access_write & (access_address[8:6] == REGION_SEQUENCE);
+    logic [63:0][5:0] sequence_access;
 
     for (genvar i = 0; i < 64; i++) begin : g_entry
+        logic       entry_select;
         logic       entry_write;
         logic       entry_enable;
         logic       entry_clock;
         logic [5:0] sequence_entry;
 
-        assign entry_write  = region_write & (access_address[5:0] == 6'(i));
+        // The address is staged a cycle before the strobe
+        always_ff @(posedge core_clk) begin
+            entry_select <= (access_address[8:6] == REGION_SEQUENCE) & (access_address[5:0] == 6'(i));
+        end
+
+        assign entry_write  = access_write & entry_select;
         assign entry_enable = reset | entry_write;
 
         clock_gate u_gate (
@@ -54,7 +58,8 @@ module ortalis_schedule
             end
         end
 
-        assign sequence_table[i] = sequence_entry;
+        assign sequence_table[i]  = sequence_entry;
+        assign sequence_access[i] = entry_select ? sequence_entry : 6'd0;
     end
 
     // ----------------------------------------------------------------
@@ -126,6 +131,15 @@ module ortalis_schedule
     // ----------------------------------------------------------------
     // Configuration read
     // ----------------------------------------------------------------
-    assign read_value = {26'd0, sequence_table[access_address[5:0]]};
+    logic [5:0] access_entry;
+
+    always_comb begin
+        access_entry = '0;
+        for (int i = 0; i < 64; i++) begin
+            access_entry = access_entry | sequence_access[i];
+        end
+    end
+
+    assign read_value = {26'd0, access_entry};
 
 endmodule

@@ -108,6 +108,7 @@ module ortalis_update #(
     logic            update_enable;
     logic            accumulator_enable;
     logic            accumulator_clock;
+    logic [TAPS:1]   tap_select;
     logic [TAPS:1]   tap_write;
 
     assign region_write       = access_write & (access_address[8:6] == ortalis_pkg::REGION_COEFFICIENT);
@@ -125,7 +126,12 @@ module ortalis_update #(
         logic signed [24:0] total;
         logic signed [23:0] saturated;
 
-        assign tap_write[k] = region_write & (access_address[5:0] == 6'(k - 1));
+        // The address is staged a cycle before the strobe
+        always_ff @(posedge core_clk) begin
+            tap_select[k] <= (access_address[8:6] == ortalis_pkg::REGION_COEFFICIENT) & (access_address[5:0] == 6'(k - 1));
+        end
+
+        assign tap_write[k] = access_write & tap_select[k];
         assign total        = 25'(signed'(accumulator[k])) + 25'(signed'(error_band[k])) + 25'(band_negative[k]);
 
         always_comb begin
@@ -154,7 +160,7 @@ module ortalis_update #(
     logic [17:0]         selected_coefficient;
 
     for (genvar k = 1; k <= TAPS; k++) begin : g_read
-        assign tap_read[k] = (access_address[5:0] == 6'(k - 1)) ? accumulator[k][23:6] : 18'd0;
+        assign tap_read[k] = tap_select[k] ? accumulator[k][23:6] : 18'd0;
     end
 
     always_comb begin

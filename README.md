@@ -15,7 +15,7 @@ RTL is not frozen.
 
 ![ASAP7 placed, by unit](doc/images/ortalis_asap7_placed.png)
 
-The picture shows the placed ASAP7 block of run P2, west at the left: segment
+The picture shows the placed ASAP7 block of run P3, west at the left: segment
 correction (red), reference estimator (orange), scheduler (brown),
 configuration (purple and olive), and the eight tap bands of the predictor
 (blue) with their accumulators (green), with the output strip at the east
@@ -24,21 +24,21 @@ edge. `doc/images/ortalis_ihp_placed.png` shows the IHP block.
 ## Targets and results
 
 The targets are the specification's. Each figure names the run and commit it
-comes from (`runs/runs.rst`).
+comes from (`runs/runs.rst`). Run P3 is the commit that adds its record.
 
 | Target | ASAP7 | Measured | IHP | Measured | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | placed WNS +0.3 ps | 5.464 ns | placed WNS -0.43 ns | P2, 82571cf |
-| Placement stage allowance | -44 ps | met | -0.27 ns | missed | P2, 82571cf |
-| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | bench workload, 82571cf |
-| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | bench workload, 82571cf |
-| Planned cells | 46,000 | 42,408 synthesized | 30,000 | 39,460 synthesized | P2, 82571cf |
-| Outline | 1.6:1 | 125.2 x 78.3 um | 1.6:1 | 1393 x 871 um | P2, 82571cf |
-| Starting utilization | 60% | 59.6% | 58% | 59.9% | P2, 82571cf |
-| SLVT share | at most 28% | 0.7% | | | P2, 82571cf |
-| Scan chains | 7 + 1, within 1% | 7 x 722 to 723, 145 | 7 + 1, within 1% | 7 x 721, 145 | P2, 82571cf |
-| Signal layers | M1 to M7 | M2 to M7 set | Metal1 to Metal5 | Metal2 to Metal5 set | P2, 82571cf |
-| Power grid | M8 and M9 | M9 only (open) | TopMetal1 and 2 | TopMetal1 and 2 | P2, 82571cf |
+| Core clock, slow corner | 888.8 ps | placed WNS +2.7 ps | 5.464 ns | placed WNS -0.268 ns | P3 |
+| Placement stage allowance | -44 ps | met | -0.27 ns | met | P3 |
+| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | bench workload |
+| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | bench workload |
+| Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3 |
+| Outline | 1.6:1 | 123.8 x 77.4 um | 1.6:1 | 1414 x 884 um | P3 |
+| Starting utilization | 60% | 59.6% | 58% | 59.7% | P3 |
+| SLVT share | at most 28% | 0.5% | | | P3 |
+| Scan chains | 7 + 1, within 1% | 7 x 722 to 723, 145 | 7 + 1, within 1% | 7 x 752, 145 | P3 |
+| Signal layers | M1 to M7 | M2 to M7 set | Metal1 to Metal5 | Metal2 to Metal5 set | P3 |
+| Power grid | M8 and M9 | M9 only (open) | TopMetal1 and 2 | TopMetal1 and 2 | P3 |
 | RTL coverage | 90% lines and branches | 99.4%, 99.0% | | same RTL | CI, 756b360 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | | same RTL | CI, 756b360 |
 | Hold, IR drop, DRC, LVS | | not run | | not run | |
@@ -51,7 +51,7 @@ mutation and coverage checks of `signoff`, the constraints by mode, and the
 flow through placement on both kits with scan stitched and the tap array
 placed at its scripted sites.
 
-Open, each listed in `signoff/pending`: IHP setup at placement, the M8 straps
+Open, each listed in `signoff/pending`: the M8 straps
 of the ASAP7 grid, the clock trees, hold repair, routing, GDS, the hand-off
 views, the netlist scan shift simulation, and every sign-off check that needs
 a routed layout.
