@@ -23,8 +23,8 @@ P1  asap7 1e70fac 10   placement -27.5 ps -283 ps n/a  n/a      n/a 6,030 um2
 P1  ihp   1e70fac 10   placement -0.74 ns -529 ns n/a  n/a      n/a 620,567 um2
 P2  asap7 82571cf 8    placement +0.3 ps  0       n/a  n/a      n/a 5,239 um2
 P2  ihp   82571cf 8    placement -0.43 ns -163 ns n/a  n/a      n/a 569,941 um2
-P3  asap7 this    8    placement +2.7 ps  0       n/a  n/a      n/a 5,087 um2
-P3  ihp   this    8    placement -0.27 ns -110 ns n/a  n/a      n/a 586,216 um2
+P3  asap7 aca6748 8    placement +2.7 ps  0       n/a  n/a      n/a 5,087 um2
+P3  ihp   aca6748 8    placement -0.27 ns -110 ns n/a  n/a      n/a 586,216 um2
 === ===== ======= ==== ========= ======== ======= ==== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The

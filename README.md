@@ -24,21 +24,21 @@ edge. `doc/images/ortalis_ihp_placed.png` shows the IHP block.
 ## Targets and results
 
 The targets are the specification's. Each figure names the run and commit it
-comes from (`runs/runs.rst`). Run P3 is the commit that adds its record.
+comes from (`runs/runs.rst`).  
 
 | Target | ASAP7 | Measured | IHP | Measured | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | placed WNS +2.7 ps | 5.464 ns | placed WNS -0.268 ns | P3 |
-| Placement stage allowance | -44 ps | met | -0.27 ns | met | P3 |
+| Core clock, slow corner | 888.8 ps | placed WNS +2.7 ps | 5.464 ns | placed WNS -0.268 ns | P3, aca6748 |
+| Placement stage allowance | -44 ps | met | -0.27 ns | met | P3, aca6748 |
 | Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | bench workload |
 | Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | bench workload |
-| Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3 |
-| Outline | 1.6:1 | 123.8 x 77.4 um | 1.6:1 | 1414 x 884 um | P3 |
-| Starting utilization | 60% | 59.6% | 58% | 59.7% | P3 |
-| SLVT share | at most 28% | 0.5% | | | P3 |
-| Scan chains | 7 + 1, within 1% | 7 x 722 to 723, 145 | 7 + 1, within 1% | 7 x 752, 145 | P3 |
-| Signal layers | M1 to M7 | M2 to M7 set | Metal1 to Metal5 | Metal2 to Metal5 set | P3 |
-| Power grid | M8 and M9 | M9 only (open) | TopMetal1 and 2 | TopMetal1 and 2 | P3 |
+| Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3, aca6748 |
+| Outline | 1.6:1 | 123.8 x 77.4 um | 1.6:1 | 1414 x 884 um | P3, aca6748 |
+| Starting utilization | 60% | 59.6% | 58% | 59.7% | P3, aca6748 |
+| SLVT share | at most 28% | 0.5% | | | P3, aca6748 |
+| Scan chains | 7 + 1, within 1% | 7 x 722 to 723, 145 | 7 + 1, within 1% | 7 x 752, 145 | P3, aca6748 |
+| Signal layers | M1 to M7 | M2 to M7 set | Metal1 to Metal5 | Metal2 to Metal5 set | P3, aca6748 |
+| Power grid | M8 and M9 | M9 only (open) | TopMetal1 and 2 | TopMetal1 and 2 | P3, aca6748 |
 | RTL coverage | 90% lines and branches | 99.4%, 99.0% | | same RTL | CI, 756b360 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | | same RTL | CI, 756b360 |
 | Hold, IR drop, DRC, LVS | | not run | | not run | |
