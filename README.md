@@ -39,8 +39,8 @@ comes from (`runs/runs.rst`).
 | Scan chains | 7 + 1, within 1% | 7 x 722 to 723, 145 | 7 + 1, within 1% | 7 x 752, 145 | P3, aca6748 |
 | Signal layers | M1 to M7 | M2 to M7 set | Metal1 to Metal5 | Metal2 to Metal5 set | P3, aca6748 |
 | Power grid | M8 and M9 | M9 only (open) | TopMetal1 and 2 | TopMetal1 and 2 | P3, aca6748 |
-| RTL coverage | 90% lines and branches | 99.4%, 99.0% | | same RTL | CI, 756b360 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | | same RTL | CI, 756b360 |
+| RTL coverage | 90% lines and branches | 99.8%, 99.5% | 90% lines and branches | 99.4%, 99.1% | CI, b3d2543 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI, b3d2543 |
 | Hold, IR drop, DRC, LVS | | not run | | not run | |
 
 ## Closed and open
@@ -72,7 +72,7 @@ lock,design,bench,coverage,mutants` on both levels and the flow through
 placement on both kits, then `signoff run --early` on each placed database,
 the floorplan and scan check, the slice placement check and the Icarus
 four-state check, and ends with a line of passed and failed counts. It took
-about 14 minutes on 15 cores at commit 756b360. The two function runs go one
+about 12 minutes on 15 cores at commit b3d2543. The two function runs go one
 after the other, because run side by side the mutation check once failed to
 start a bench script ("Text file busy").
 
