@@ -225,7 +225,7 @@ Bits   Field
 ====== ====================================================
 15:14  operation: 0 read, 1 write, 2 and 3 reserved
 13:10  tag, returned in the response
-9      reserved, must be 0 (a request with bit 9 set is refused)
+9      reserved, ignored in a request
 8:0    word address
 ====== ====================================================
 
@@ -238,7 +238,7 @@ error flag. The data words are 0 for a write and for an error. The stamp is
 defined in section 4.2 and is 0 for an error.
 
 A request is refused with the error flag, and changes nothing, when its
-operation is reserved, its bit 9 is set, its address is not in the map, its address names a
+operation is reserved, its address is not in the map, its address names a
 coefficient at or above TAPS, or it writes a value outside the register's
 range.
 
@@ -259,7 +259,9 @@ configuration write wins and the sample path's value is lost.
 --------------------
 
 ``cfg_in_ready`` is a plain register. It is low while a request is held or its
-response is pending, and while either reset is in effect. Let b be the first
+response is pending, and while either reset is in effect. It is high in at
+most one cycle of two, because each word is decoded in the cycle after its
+transfer, so request words are taken at up to half a word per fabric cycle. Let b be the first
 ``fab_clk`` edge at which ``core_rst_n`` or ``fab_rst_n`` is sampled low.
 ``cfg_in_ready`` is low after edge b + 2, so no request word is transferred at
 edge b + 3 or later until the reset has ended. A word transferred at edge
