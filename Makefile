@@ -130,19 +130,40 @@ grt: cts
 	$(call stage,grt,$(GRT_INPUTS),\
 	    $(ORFS) do-grt)
 
+# DRT_ITER_<kit> caps the detailed router's passes. ASAP7's router needed 40
+# to 50 minutes a pass on 6 threads (run R1), so its run stops after a set
+# number of passes and the violations left are reported by sign-off. Empty
+# means the router's own limit.
+DRT_ITER_asap7 ?= 4
+DRT_ITER_ihp   ?=
+DRT_ARGS = $(if $(DRT_ITER_$(KIT)),DETAILED_ROUTE_END_ITERATION=$(DRT_ITER_$(KIT)))
+
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),\
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	    $(ORFS) $(DRT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	    $(DRT_ARGS))
 
 # ------------------------------------------------------------------------------
 # Timing repair on the routed database
 # ------------------------------------------------------------------------------
 # The ECO works in a flow variant of its own, so that the routed database of
 # the base variant stays as the router left it.
+# ECO_SETUP_<kit> = 1 sizes cells for setup as well as repairing hold. On IHP
+# the setup miss is logic depth, which sizing moved by 0.03 ns only, while the
+# 2,619 cells that it changed took 14,033 nets to be routed again and the
+# router did not converge (run R1): there the ECO repairs hold alone.
+# ECO_ITER_<kit> caps the router's passes over the changed nets.
+ECO_SETUP_asap7 ?= 1
+ECO_SETUP_ihp   ?= 0
+ECO_ITER_asap7  ?= 1
+ECO_ITER_ihp    ?= 10
+ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
+
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),\
 	    mkdir -p $(FINAL) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/ && \
-	    $(ORFS_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	    $(ORFS_ECO) $(ECO_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,\
+	    $(ECO_ARGS))
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS

@@ -35,7 +35,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -skip_buffering -setup_margin 0 -verbose
+if {$::env(ECO_SETUP)} {
+    repair_timing -setup -skip_buffering -setup_margin 0 -verbose
+} else {
+    utl::info FLW 971 "eco: setup is not repaired (ECO_SETUP = 0)"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect
@@ -68,10 +72,13 @@ report_tns
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# With no net changed, the routed wires stand and the router is not run.
+if {[dict size $changed] > 0} {
+    set route_args {}
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
