@@ -140,8 +140,7 @@ DRT_ARGS = $(if $(DRT_ITER_$(KIT)),DETAILED_ROUTE_END_ITERATION=$(DRT_ITER_$(KIT
 
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),\
-	    $(ORFS) $(DRT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
-	    $(DRT_ARGS))
+	    $(ORFS) $(DRT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DRT_ARGS))
 
 # ------------------------------------------------------------------------------
 # Timing repair on the routed database
@@ -162,8 +161,7 @@ ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) DETAILED_ROUTE_END_ITERATION=$(ECO_ITER
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),\
 	    mkdir -p $(FINAL) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/ && \
-	    $(ORFS_ECO) $(ECO_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,\
-	    $(ECO_ARGS))
+	    $(ORFS_ECO) $(ECO_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(ECO_ARGS))
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
