@@ -228,7 +228,9 @@ small steps.
 6 Mutation survivors
 ====================
 
-The sign-off mutation check left the four survivors below. Each was applied to
+The sign-off mutation check left the four survivors below; the last two
+still survive in the whole sign-off run of IHP at commit 7d3d040 (mutants
+99 and 103, at the lines that the check reports). Each was applied to
 a copy of the RTL and run through all twelve runs.
 
 ============================================ =========== ==========================================
@@ -238,9 +240,9 @@ Mutant                                       Outcome     How
 segment 29's offset stuck at 0                           a gain write, written 0x15555
 ``ortalis_predict.sv:108``,                  caught      ``test=o1``, rounding fills off by one
 ``g_multiplier[5].fifth_sum[3]`` stuck at 1              (about 20 errors), also with tap 6
-``ortalis_schedule.sv:106``, bit 4 of the    equivalent  no output can change, see below
+``ortalis_schedule.sv:111``, bit 4 of the    equivalent  no output can change, see below
 next ``remaining`` stuck at 0
-``ortalis_correct.sv:290``, ``sum_valid``    equivalent  no output can change under resets of
+``ortalis_correct.sv:316``, ``sum_valid``    equivalent  no output can change under resets of
 not reset                                                the specified length, see below
 ============================================ =========== ==========================================
 

@@ -31,9 +31,10 @@ for (layer, datatype), colour in layers:
     node.frame_color = colour
     node.dither_pattern = 1
     view.insert_layer(view.end_layers(), node)
-view.zoom_fit()
+# The picture takes the top cell's outline, so that it keeps the die's ratio
+box = view.cellview(index).cell.dbbox()
+view.zoom_box(box)
 width = 1200
-box = view.box()
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(png, width, height)
 print(f"routed picture: {png}, {width} x {height} pixels")
