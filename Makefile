@@ -63,7 +63,7 @@ CTS_INPUTS    = $(STAMPS)/place flow/common/cts.mk flow/$(KIT)/cts.mk constraint
 GRT_INPUTS    = $(STAMPS)/cts flow/common/route.mk flow/$(KIT)/route.mk \
                 $(wildcard flow/$(KIT)/grt_layers.tcl)
 ROUTE_INPUTS  = $(STAMPS)/grt
-ECO_INPUTS    = $(STAMPS)/route flow/common/eco.tcl
+ECO_INPUTS    = $(STAMPS)/route flow/common/eco.tcl flow/common/eco_extract.tcl
 FINAL_INPUTS  = $(STAMPS)/eco $(wildcard flow/$(KIT)/final_rc.tcl)
 
 # stage NAME, input files, commands, settings of this stage alone
@@ -147,20 +147,28 @@ route: grt
 # ------------------------------------------------------------------------------
 # The ECO works in a flow variant of its own, so that the routed database of
 # the base variant stays as the router left it.
-# ECO_SETUP_<kit> = 1 sizes cells for setup as well as repairing hold. On IHP
-# the setup miss is logic depth, which sizing moved by 0.03 ns only, while the
-# 2,619 cells that it changed took 14,033 nets to be routed again and the
-# router did not converge (run R1): there the ECO repairs hold alone.
-# ECO_ITER_<kit> caps the router's passes over the changed nets.
-ECO_SETUP_asap7 ?= 1
-ECO_SETUP_ihp   ?= 0
-ECO_ITER_asap7  ?= 1
-ECO_ITER_ihp    ?= 10
-ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
+# The ECO times on parasitics extracted from the routed database. It splits
+# clock nets over ECO_CLOCK_FANOUT loads (IHP's Liberty limit of 8; 0 for
+# none), repairs slew, capacitance and fanout, sizes cells for setup when
+# ECO_SETUP is 1, to ECO_SETUP_MARGIN in the library's time unit, and repairs
+# hold. IHP's margin covers sign-off's slow-corner parasitics, which read the
+# worst path 0.44 ns later than the flow's extraction (run R2). ECO_ITER caps
+# the router's passes over the changed nets.
+ECO_SETUP_asap7        ?= 1
+ECO_SETUP_ihp          ?= 1
+ECO_SETUP_MARGIN_asap7 ?= 0
+ECO_SETUP_MARGIN_ihp   ?= 0.45
+ECO_CLOCK_FANOUT_asap7 ?= 0
+ECO_CLOCK_FANOUT_ihp   ?= 8
+ECO_ITER_asap7         ?= 1
+ECO_ITER_ihp           ?= 10
+ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(KIT)) \
+           ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT_$(KIT)) DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),\
 	    mkdir -p $(FINAL) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/ && \
+	    $(ORFS_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract && \
 	    $(ORFS_ECO) $(ECO_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(ECO_ARGS))
 
 # ------------------------------------------------------------------------------

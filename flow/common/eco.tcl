@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl  --  last timing repair on the routed database
+# eco.tcl  --  last repair on the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -7,44 +7,141 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+proc eco_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+
 # ------------------------------------------------------------------------------
-# Global routes for the resizer
+# Parasitics
 # ------------------------------------------------------------------------------
-# The resizer estimates the nets that it changes from the global router's own
-# routes, which a loaded database lacks (RSZ-0074), so the design is routed
-# globally again. The detailed wires stay as they are. Extraction is left to
-# the final report, because it drops the router's patches from the wires.
+# The incremental global route that follows the changes needs the global
+# router's own routes, which a loaded database lacks (RSZ-0074), so the design
+# is routed globally again. The detailed wires stay as they are. Every net
+# takes its extracted parasitics (eco_extract.tcl, a session of its own).
+# Global-route estimates are not made: read after them, the extracted values
+# stopped repair_design with EST-0104 (inconsistent parasitics state). A net
+# that the ECO changes is then timed by the wire-load model (EST-0027) until
+# the final extraction.
 # The router's pin access is not set up here: with it, the resizer's first
 # changes crashed the pin access update (signal 11 in FlexPA on IHP).
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+read_spef $::env(RESULTS_DIR)/5_route.spef
+eco_report "extracted parasitics"
+
+# ------------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ------------------------------------------------------------------------------
+# IHP's Liberty limits every pin to a fanout of 8, and the tree builder gave
+# the root of the fab_clk tree 32 leaf buffers (run R2). Such a net's loads
+# are split by halving along their wider spread until each group has at most
+# the limit, and each group gets a buffer of the driver's own type at its
+# centre. Every branch gains the same one stage, so the tree stays balanced.
+proc eco_groups {loads limit} {
+    if {[llength $loads] <= $limit} { return [list $loads] }
+    set xs {}; set ys {}
+    foreach load $loads { lappend xs [lindex $load 1]; lappend ys [lindex $load 2] }
+    set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
+    set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [eco_groups [lrange $sorted $half end] $limit]]
+}
+
+proc eco_split_clocks {block limit changed_var} {
+    upvar $changed_var changed
+    set count 0
+    foreach net [$block getNets] {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                           [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $limit} continue
+        if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [[$driver getInst] getName]]} continue
+        set master [[$driver getInst] getMaster]
+        set in ""; set out ""
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getIoType] eq "INPUT"} { set in [$mterm getName] }
+            if {[$mterm getIoType] eq "OUTPUT"} { set out [$mterm getName] }
+        }
+        foreach group [eco_groups $loads $limit] {
+            set name "eco_clkbuf_$count"
+            set x 0; set y 0
+            foreach load $group { incr x [lindex $load 1]; incr y [lindex $load 2] }
+            set n [llength $group]
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation [expr {$x / $n - [$master getWidth] / 2}] [expr {$y / $n}]
+            $inst setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "eco_clknet_$count"]
+            $branch setSigType CLOCK
+            [$inst findITerm $in] connect $net
+            [$inst findITerm $out] connect $branch
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            dict set changed [$branch getName] $branch
+            incr count
+        }
+        dict set changed [$net getName] $net
+        utl::info FLW 972 "eco: [$net getName] had [llength $loads] loads, now [llength [eco_groups $loads $limit]] branch buffers"
+    }
+    return $count
+}
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Cells are recorded first, so that the nets of every new, resized or moved
-# cell can be routed again afterwards. Setup is repaired by sizing alone.
+# cell can be routed again afterwards. Setup is repaired by sizing alone, to a
+# margin that covers the gap between the platform's extraction rules and the
+# kit's (ECO_SETUP_MARGIN).
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set changed [dict create]
 
 global_route -start_incremental
+if {$::env(ECO_CLOCK_FANOUT) > 0} {
+    eco_split_clocks $block $::env(ECO_CLOCK_FANOUT) changed
+}
+repair_design -verbose
 if {$::env(ECO_SETUP)} {
-    repair_timing -setup -skip_buffering -setup_margin 0 -verbose
+    repair_timing -setup -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } else {
     utl::info FLW 971 "eco: setup is not repaired (ECO_SETUP = 0)"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move in legalization: the others are locked.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
 
-set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -64,10 +161,7 @@ dict for {name net} $changed {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 970 "eco: [dict size $changed] nets routed again"
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_report "after repair, changed nets by wire load"
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
