@@ -153,7 +153,8 @@ route: grt
 # ECO_SETUP is 1, to ECO_SETUP_MARGIN in the library's time unit, and repairs
 # hold. IHP's margin covers sign-off's slow-corner parasitics, which read the
 # worst path 0.44 ns later than the flow's extraction (run R2). ECO_ITER caps
-# the router's passes over the changed nets.
+# the router's passes over the changed nets (empty: the router's own limit),
+# and ECO_REROUTE = 1 routes every signal net again (see eco.tcl).
 ECO_SETUP_asap7        ?= 1
 ECO_SETUP_ihp          ?= 1
 ECO_SETUP_MARGIN_asap7 ?= 0
@@ -161,9 +162,12 @@ ECO_SETUP_MARGIN_ihp   ?= 0.45
 ECO_CLOCK_FANOUT_asap7 ?= 0
 ECO_CLOCK_FANOUT_ihp   ?= 8
 ECO_ITER_asap7         ?= 1
-ECO_ITER_ihp           ?= 10
+ECO_ITER_ihp           ?=
+ECO_REROUTE_asap7      ?= 0
+ECO_REROUTE_ihp        ?= 1
 ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(KIT)) \
-           ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT_$(KIT)) DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
+           ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT_$(KIT)) ECO_REROUTE=$(ECO_REROUTE_$(KIT)) \
+           DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),\

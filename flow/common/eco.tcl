@@ -156,6 +156,15 @@ global_route -end_incremental
 
 # The detailed wires of those nets go after the global routes are updated.
 # Destroyed before, they stopped the update with signal 11 on IHP.
+# With ECO_REROUTE = 1 every signal net is routed again from the updated
+# global routes: on IHP, 1,919 resized cells left 3,336 nets to reroute, and
+# the router, working around the old wires, went from 42,402 violations to
+# 3,494 in six passes (run R2), where the first full route had reached none.
+if {$::env(ECO_REROUTE)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -167,11 +176,20 @@ eco_report "after repair, changed nets by wire load"
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 # With no net changed, the routed wires stand and the router is not run.
+# Antenna repair follows as in the flow's own routing step.
 if {[dict size $changed] > 0} {
     set route_args {}
     append_env_var route_args OR_SEED -or_seed 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    detailed_route {*}$route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    lappend route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    detailed_route {*}$route_args
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
