@@ -14,8 +14,10 @@ it was made from and its main figures. Slack is the worst setup slack in
 ``func`` mode at the slow corner, with 5% derates and the specification's
 uncertainty: at placement with ideal clocks and placement parasitics, at
 global route (grt) with the built trees and global-route parasitics. Hold is
-the flow's worst hold slack after the clock tree. No run has completed
-detailed routing yet, so there is no DRC count.
+the flow's worst hold slack after the clock tree. Rows at sign-off give
+``signoff run``'s own figures on the final database (extracted parasitics,
+every corner; cell area of all cells but fill), and DRC
+says whether its ``drc`` item found violations.
 
 === ===== ======= ==== ========= ======== ======= ======== ======== === ===========
 Run Kit   Commit  TAPS Stage     WNS      TNS     Hold     Overflow DRC Cell area
@@ -28,6 +30,8 @@ P3  asap7 aca6748 8    placement +2.7 ps  0       n/a      n/a      n/a 5,087 um
 P3  ihp   aca6748 8    placement -0.27 ns -110 ns n/a      n/a      n/a 586,216 um2
 R1  asap7 49f03a4 8    grt       -0.6 ps  -0.9 ps +7 ps    0        n/a 5,087 um2
 R1  ihp   1d05ecf 8    grt       -0.93 ns -985 ns +0.03 ns 0        n/a 586,216 um2
+R2  asap7 7d3d040 8    sign-off  -58.9 ps -1.31 ns +0.9 ps  0        yes 5,699 um2
+R2  ihp   7d3d040 8    sign-off  -1.71 ns -859 ns +0.02 ns 0        no  799,009 um2
 === ===== ======= ==== ========= ======== ======= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -43,4 +47,6 @@ Record                       Subject
 ``p2_taps_and_paths.rst``    ``TAPS`` = 8, read path, supply connection
 ``p3_staged_access.rst``     staged configuration strobes and write-back
 ``r1_first_route.rst``       clock trees, global and detailed routing
+``r2_first_signoff.rst``     final databases, whole sign-off runs, ECO and
+                             ASAP7 routability trials
 ============================ ================================================

@@ -10,67 +10,79 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: not signed off.** The RTL is frozen (section 9 of the
-specification). Both kits have clock trees and global routes at the full
-clocks without overflow. IHP completed detailed routing with no violation
-and its ECO reroute was down to 33 violations in the router's late passes;
-ASAP7 detailed routing had 1,648 violations left after its seventh pass. There is no final database, GDS
-or whole sign-off run yet, and IHP misses setup by about 0.9 ns.
-`signoff/pending` lists every open check with its figure.
+specification). Both levels have been taken to GDS and through a whole
+`signoff run` (run R2, commit 7d3d040; verdicts SIGNOFF FAIL, figures in
+`runs/signoff.csv`). IHP passes every layout check, DRC and LVS among them,
+and misses setup by 1.71 ns at the slow corner and two electrical limits.
+ASAP7 passes IR drop, grid, power and the function checks, but its detailed
+route was stopped after five passes with 2,311 violations, which leave DRC
+and LVS failures, and it misses setup by 58.9 ps and the slew limit.
+`signoff/pending` lists every open item with its figure and cause.
 
-![ASAP7 placed, by unit](doc/images/ortalis_asap7_placed.png)
+![IHP routed](doc/images/ortalis_ihp_routed.png)
 
-The picture shows the placed ASAP7 block of run P3, west at the left: segment
-correction (red), reference estimator (orange), scheduler (brown),
-configuration (purple and olive), and the eight tap bands of the predictor
-(blue) with their accumulators (green), with the output strip at the east
-edge. `doc/images/ortalis_ihp_placed.png` shows the IHP block.
+The picture shows the routed IHP block of run R2, west at the left, Metal2
+to Metal5 with the TopMetal straps. `doc/images/ortalis_asap7_routed.png`
+shows the routed ASAP7 block, and `doc/images/ortalis_asap7_placed.png` the
+placed ASAP7 block by unit (run P3): segment correction, reference
+estimator and scheduler in the west fence, the predictor's tap bands in the
+middle and the output strip at the east edge.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run and commit it
 comes from (`runs/runs.rst`). Timing is the worst setup slack in `func` mode
-at the slow corner.
+at the slow corner; figures of run R2 are `signoff run`'s own, on the final
+database with extracted parasitics.
 
 | Target | ASAP7 | Measured | IHP | Measured | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | placed +2.7 ps, global route -0.6 ps | 5.464 ns | placed -0.268 ns, global route -0.93 ns | P3 aca6748, R1 49f03a4 / 1d05ecf |
-| Hold, fast corner | met | +7 ps after the tree (flow) | met | +0.03 ns after the tree (flow) | R1 |
-| Clock skew, insertion | 44 ps, 355 ps | 41 ps, 353 ps (tree, placement estimate) | 0.273 ns, 2.185 ns | not measured | R1 |
-| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | bench workload |
-| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | bench workload |
+| Core clock, slow corner | 888.8 ps | -58.9 ps, 100 endpoints | 5.464 ns | -1.71 ns, 1,845 endpoints | R2, 7d3d040 |
+| Hold, every corner | met | +0.9 ps | met | +0.024 ns | R2, 7d3d040 |
+| Clock skew, slow corner | 44 ps | 57 ps | 0.273 ns | 0.309 ns | R2, own clock report |
+| Clock insertion, slow corner | 355 ps | 349 ps | 2.185 ns | 1.902 ns | R2, own clock report |
+| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | R2, bench |
+| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | R2, bench |
 | Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3, aca6748 |
-| Outline | 1.6:1 | 123.758 x 77.349 um | 1.6:1 | 1413.834 x 883.646 um | R1 |
-| Starting utilization | 60% | 59.6% | 58% | 59.7% | P3, aca6748 |
-| SLVT share | at most 28% | 0.5% placed | | | R1 |
-| Scan chains | 7 + 1, within 1% | 7 x 753 to 754, 145 | 7 + 1, within 1% | 7 x 752, 145 | R1 |
-| Signal layers | M1 to M7 | M2 to M7 set | Metal1 to Metal5 | Metal2 to Metal5 set | R1 |
-| Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R1 |
+| Outline | 1.6:1 | 123.758 x 77.349 um | 1.6:1 | 1413.834 x 883.646 um | R2 |
+| Starting utilization | 60% | 59.6%, final 62.5% | 58% | 59.7%, final 66.0% | P3, R2 |
+| SLVT share | at most 28% | 1.3% final | | | R2 |
+| Scan chains | 7 + 1, within 1% | 7 x 753 to 754, 145 | 7 + 1, within 1% | 7 x 752, 145 | R2 |
+| Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | R2 |
+| Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R2 |
 | Global route overflow | none | 0 | none | 0 | R1 |
-| Detailed routing | no violation | 1,648 after pass 6 (not finished) | no violation | 0 after pass 5; ECO reroute at 33 (not finished) | R1 |
+| Detailed routing | no violation | 2,311 after five capped passes | no violation | none | R2 |
+| DRC, LVS | clean | fail (routing violations) | clean | pass | R2 |
+| IR drop | 2% | pass | 3% | pass | R2 |
+| Power | | 16.4 mW | | 70.4 mW | R2 |
 | RTL coverage | 90% lines and branches | 99.8%, 99.5% | 90% lines and branches | 99.4%, 99.1% | CI, b3d2543 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | CI, b3d2543 |
-| IR drop, DRC, LVS | 2% | not run | 3% | not run | |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | R2 |
 
-The skew, insertion and hold figures come from the clock-tree database with
-placement parasitics. The ASAP7 global-route slack has two failing endpoints
-(-0.9 ps in total), and the IHP one 1,868.
+The skew and insertion figures come from `make clock-report` on the final
+databases with the flow's extracted parasitics. The ASAP7 skew also misses
+at the typical corner (45 ps); IHP's 0.309 ns comes from a few registers at
+each end, since 1% to 99% of its 5,269 registers lie within 0.233 ns.
 
 ## Closed and open
 
 Closed: the interface specification and plan (`doc/`), the bit-exact model
 and the self-checking testbench, whose twelve runs pass on the RTL, the
 mutation and coverage checks of `signoff`, the constraints by mode, the flow
-through placement with scan stitched and the tap array at its scripted
-sites, clock trees built from the sink distribution, global routing without
-overflow on both kits, the ASAP7 grid with M8 and M9 straps, the clock-domain
-crossing entries, the scan shift simulation and the clock report (each seen
-to fail on a bad input), the view and ECO stages, and the RTL freeze.
+from synthesis to GDS on both kits with scan stitched and the tap array at
+its scripted sites (within 0.000 um after routing on both), clock trees
+built from the sink distribution, the ASAP7 grid with M8 and M9 straps, the
+clock-domain crossing entries, the scan shift simulation on both final
+netlists, the clock report, the views, the ECO stage, the RTL freeze, and a
+whole `signoff run` of each level with its verdict recorded.
 
-Open, each listed in `signoff/pending`: detailed routing of ASAP7 and of
-the IHP ECO (the grids' via stacks cause about a quarter of the first-pass
-violations), the IHP setup miss, the final database, GDS and views, the scan shift simulation and
-clock report on a final database, and every sign-off check that needs a
-routed layout. No whole `signoff run` has been made.
+Open, each listed in `signoff/pending`: IHP setup (1.71 ns) and two
+electrical limits; ASAP7 routing, DRC and LVS (a congested corner at the
+estimator's entries), setup (58.9 ps) and slew; core clock skew on both
+kits. The committed flow has changes that the release run R2 did not use:
+an ECO on extracted parasitics that repairs slew, capacitance, fanout and
+setup (on IHP with every signal net routed again), and an ASAP7 placement
+at a density of 0.66, which halved the router's violations after two passes
+in a trial (run record R2).
 
 ## Tools
 
@@ -99,7 +111,7 @@ start a bench script ("Text file busy").
 |---|---|
 | `make place KIT=asap7` | synthesis, floorplan, scan swap, placement, stitching (also `KIT=ihp`) |
 | `make final KIT=asap7` | clock tree, routing, ECO on the routed database, final database and GDS |
-| `make signoff` | both levels to GDS, the own checks below, and `signoff run` on each level (`LEVELS=ihp` for one) |
+| `make signoff` | both levels to GDS, the own checks below, and `signoff run` on each level (`LEVELS=ihp` for one; `RECORD=1` has `signoff run --record` write `runs/signoff.csv`) |
 | `make views KIT=asap7` | LEF, Liberty per corner, GDS, netlist, SPEF, SDC and pin-order files in `build/asap7/views/` |
 | `make clock-report KIT=asap7` | clock skew and insertion delay at three corners against their targets |
 | `make scan-sim KIT=asap7` | scan shift simulation through every chain of the final netlist |
