@@ -148,10 +148,36 @@ Pass   Violations Time
 
 The resized cells land under wires of nets that were not changed, so the
 router must move those as well, and the count fell more slowly than in the
-first full route of run R1 (30,382 to 0 in seven passes). The ECO stage now
-takes ``ECO_REROUTE = 1`` on IHP, which routes every signal net again from
-the updated global routes, and antenna repair follows as in the flow's own
-routing step.
+first full route of run R1 (30,382 to 0 in seven passes). The ECO stage then
+took ``ECO_REROUTE = 1`` on IHP (commit 88bbfe5), which routes every signal
+net again from the updated global routes, followed by antenna repair as in
+the flow's own routing step. Run through ``make eco`` in a scratch worktree
+whose ``build/ihp`` held the release run's stages up to routing, the same
+repair was followed by a route of 50,343 nets (8 threads):
+
+====== ========== ==========
+Pass   Violations Time
+====== ========== ==========
+0      50,321     14 min
+1      34,230     13 min
+2      31,391     15 min
+3      8,119      12 min
+4      4,949      9 min
+5      3,104      6 min
+6      1,861      6 min
+7      1,539      8 min
+8      1,158      10 min
+====== ========== ==========
+
+It was stopped after the ninth pass to give the cores to the ASAP7 route, so
+this ECO has no final database and no sign-off run, and the IHP figures of
+run R2 remain those of the hold-only ECO. The same placement before sizing
+routed clean in seven passes, so the 1,919 upsized cells, legalized around
+locked neighbours, leave a placement that routes much more slowly. Sizing
+before detailed routing, at the clock tree or at global route with a margin
+for the gap between the estimates and sign-off's parasitics (-0.93 ns at
+global route against -1.71 ns at sign-off), is the next step; the ECO would
+then keep to hold and the electrical limits.
 
 4 ASAP7 placement for routability (commit 2acca85, trial)
 =========================================================
