@@ -155,8 +155,12 @@ route: grt
 # worst path 0.44 ns later than the flow's extraction (run R2). ECO_ITER caps
 # the router's passes over the changed nets (empty: the router's own limit),
 # and ECO_REROUTE = 1 routes every signal net again (see eco.tcl).
+# IHP keeps setup sizing off: its 1,919 resized cells left a placement that
+# the router had not cleared after nine passes, around the old wires or from
+# scratch (run R2), so its ECO repairs the clock fanout, the electrical
+# limits and hold, whose few changed nets routed clean in minutes.
 ECO_SETUP_asap7        ?= 1
-ECO_SETUP_ihp          ?= 1
+ECO_SETUP_ihp          ?= 0
 ECO_SETUP_MARGIN_asap7 ?= 0
 ECO_SETUP_MARGIN_ihp   ?= 0.45
 ECO_CLOCK_FANOUT_asap7 ?= 0
@@ -164,7 +168,7 @@ ECO_CLOCK_FANOUT_ihp   ?= 8
 ECO_ITER_asap7         ?= 1
 ECO_ITER_ihp           ?=
 ECO_REROUTE_asap7      ?= 0
-ECO_REROUTE_ihp        ?= 1
+ECO_REROUTE_ihp        ?= 0
 ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(KIT)) \
            ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT_$(KIT)) ECO_REROUTE=$(ECO_REROUTE_$(KIT)) \
            DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
