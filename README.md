@@ -79,8 +79,9 @@ Open, each listed in `signoff/pending`: IHP setup (1.71 ns) and two
 electrical limits; ASAP7 routing, DRC and LVS (a congested corner at the
 estimator's entries), setup (58.9 ps) and slew; core clock skew on both
 kits. The committed flow has changes that the release run R2 did not use:
-an ECO on extracted parasitics that repairs slew, capacitance, fanout and
-setup (on IHP with every signal net routed again), and an ASAP7 placement
+an ECO on extracted parasitics that splits clock nets at the fanout limit
+and repairs slew, capacitance, fanout and hold (and setup by sizing on
+ASAP7), and an ASAP7 placement
 at a density of 0.66, which halved the router's violations after two passes
 in a trial (run record R2).
 
