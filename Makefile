@@ -159,6 +159,7 @@ route: grt
 # the router had not cleared after nine passes, around the old wires or from
 # scratch (run R2), so its ECO repairs the clock fanout, the electrical
 # limits and hold, whose few changed nets routed clean in minutes.
+# ECO_DONT_USE lists buffers that the ECO's repair_design may not insert.
 ECO_SETUP_asap7        ?= 1
 ECO_SETUP_ihp          ?= 0
 ECO_SETUP_MARGIN_asap7 ?= 0
@@ -169,7 +170,10 @@ ECO_ITER_asap7         ?= 1
 ECO_ITER_ihp           ?=
 ECO_REROUTE_asap7      ?= 0
 ECO_REROUTE_ihp        ?= 0
+ECO_DONT_USE_asap7     ?=
+ECO_DONT_USE_ihp       ?= sg13g2_buf_1 sg13g2_buf_2
 ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(KIT)) \
+           ECO_DONT_USE="$(ECO_DONT_USE_$(KIT))" \
            ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT_$(KIT)) ECO_REROUTE=$(ECO_REROUTE_$(KIT)) \
            DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
 
