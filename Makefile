@@ -157,9 +157,10 @@ route: grt
 # and ECO_REROUTE = 1 routes every signal net again (see eco.tcl).
 # IHP keeps setup sizing off: its 1,919 resized cells left a placement that
 # the router had not cleared after nine passes, around the old wires or from
-# scratch (run R2), so its ECO repairs the clock fanout, the electrical
-# limits and hold, whose few changed nets routed clean in minutes.
-# ECO_DONT_USE lists buffers that the ECO's repair_design may not insert.
+# scratch (run R2), so its ECO repairs the clock fanout of the
+# tree and hold, whose few changed nets routed clean in minutes.
+# ECO_REPAIR_DESIGN = 0 leaves out repair_design (see eco.tcl), and
+# ECO_DONT_USE lists buffers that it may not insert.
 ECO_SETUP_asap7        ?= 1
 ECO_SETUP_ihp          ?= 0
 ECO_SETUP_MARGIN_asap7 ?= 0
@@ -170,10 +171,12 @@ ECO_ITER_asap7         ?= 1
 ECO_ITER_ihp           ?=
 ECO_REROUTE_asap7      ?= 0
 ECO_REROUTE_ihp        ?= 0
+ECO_REPAIR_DESIGN_asap7 ?= 1
+ECO_REPAIR_DESIGN_ihp   ?= 0
 ECO_DONT_USE_asap7     ?=
-ECO_DONT_USE_ihp       ?= sg13g2_buf_1 sg13g2_buf_2
+ECO_DONT_USE_ihp       ?=
 ECO_ARGS = ECO_SETUP=$(ECO_SETUP_$(KIT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(KIT)) \
-           ECO_DONT_USE="$(ECO_DONT_USE_$(KIT))" \
+           ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN_$(KIT)) ECO_DONT_USE="$(ECO_DONT_USE_$(KIT))" \
            ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT_$(KIT)) ECO_REROUTE=$(ECO_REROUTE_$(KIT)) \
            DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
 

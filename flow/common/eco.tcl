@@ -120,15 +120,18 @@ if {$::env(ECO_CLOCK_FANOUT) > 0} {
     eco_split_clocks $block $::env(ECO_CLOCK_FANOUT) changed
 }
 # The nets that repair_design makes are timed by the wire-load model, which
-# gives them no wire: on IHP it drove 279 fF of routed wire from a new
-# sg13g2_buf_1 and lost 0.9 ns (run R2). ECO_DONT_USE keeps the weakest
-# buffers out of this repair.
-if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
-    set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
-}
-repair_design -verbose
-if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
-    unset_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+# gives them no wire. On IHP its 14 new buffers met 279 to 326 fF of routed
+# wire, and sign-off read the worst setup path 0.9 ns worse, and 1.5 ns worse
+# with sg13g2_buf_1 and buf_2 barred (run R2), so IHP leaves it out
+# (ECO_REPAIR_DESIGN = 0). ECO_DONT_USE bars buffers from this repair.
+if {$::env(ECO_REPAIR_DESIGN)} {
+    if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
+        set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+    }
+    repair_design -verbose
+    if {[info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne ""} {
+        unset_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+    }
 }
 if {$::env(ECO_SETUP)} {
     repair_timing -setup -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
