@@ -179,6 +179,20 @@ for the gap between the estimates and sign-off's parasitics (-0.93 ns at
 global route against -1.71 ns at sign-off), is the next step; the ECO would
 then keep to hold and the electrical limits.
 
+Without setup sizing and full reroute (commit ff4c1e0), the ECO split the
+``fab_clk`` root (four branch buffers), ran ``repair_design`` (14 buffers on
+11 nets) and found no hold violation; 30 nets were routed again and reached no
+violation, and one antenna round followed. ``signoff run --only
+electrical,slack`` on its final database: the fanout item passed, but setup
+read -2.60 ns (TNS -910 ns): a new ``sg13g2_buf_1`` from ``repair_design``
+drove 279 fF of routed wire on an estimator select net, since the ECO times
+the nets that it makes by the wire-load model. Barring ``sg13g2_buf_1`` and
+``buf_2`` from that repair (commit c3de91d) gave -3.25 ns and two new
+capacitance misses (325.9 and 304.3 fF). ``repair_design`` is therefore left
+out of the IHP ECO (``ECO_REPAIR_DESIGN_ihp = 0``, commit after c3de91d),
+which keeps the clock split and hold repair; the single net over 300 fF
+stays open.
+
 4 ASAP7 placement for routability (commit 2acca85, trial)
 =========================================================
 
