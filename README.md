@@ -80,8 +80,9 @@ electrical limits; ASAP7 routing, DRC and LVS (a congested corner at the
 estimator's entries), setup (58.9 ps) and slew; core clock skew on both
 kits. The committed flow has changes that the release run R2 did not use:
 an ECO on extracted parasitics that splits clock nets at the fanout limit
-and repairs slew, capacitance, fanout and hold (and setup by sizing on
-ASAP7), and an ASAP7 placement
+and repairs hold (on ASAP7 also slew, capacitance and fanout, and setup by
+sizing; on IHP those repairs cost setup, run record R2), and an ASAP7
+placement
 at a density of 0.66, which halved the router's violations after two passes
 in a trial (run record R2).
 
