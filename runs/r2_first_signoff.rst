@@ -193,6 +193,14 @@ out of the IHP ECO (``ECO_REPAIR_DESIGN_ihp = 0``, commit after c3de91d),
 which keeps the clock split and hold repair; the single net over 300 fF
 stays open.
 
+With ``repair_design`` left out (the committed IHP ECO), the clock split
+and hold check changed 5 nets, which routed clean, and one antenna round
+followed. ``signoff run --only electrical,slack`` on that final database:
+the fanout limit is met, one net stays over the capacitance limit
+(``fanout33526/X``, 325.8 fF against 300), setup is unchanged at -1.708 ns
+(1,846 endpoints, -858.6 ns) and hold is met (+0.019 ns). No whole sign-off
+run has been made of it.
+
 4 ASAP7 placement for routability (commit 2acca85, trial)
 =========================================================
 
@@ -215,6 +223,11 @@ violations after pass 0        30,869          20,403
 violations after pass 1        11,760          5,931
 violations after pass 2        10,712          5,729
 ============================== =============== ===============
+
+The committed settings were then routed in the working build on 14 threads
+(capped at five passes, 2 h 41 min): 20,403, 5,931, 5,729, 1,123 and 594
+violations, against 2,311 after five passes at the density of 0.78. That
+routed database has not yet gone through the ECO, final stage or sign-off.
 
 The trial ran on 4 threads at about 40 minutes a pass, the same processor
 time as before, and was stopped after its third pass to free the cores. The
