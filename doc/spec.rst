@@ -400,10 +400,17 @@ is flat, so flat timing across a hierarchy does not apply. The targets that
 the command does not measure (utilization, outline, pin sides, chains,
 slice placement, SLVT share) are held by the project's own scripts.
 
-The RTL is frozen. The files in ``rtl/`` are those of commit ``aca6748``,
-and a change to the frozen design is made as an ECO on its routed database.
-The outlines at the planned utilization, from the synthesized netlists of
-that RTL with scan flops, are given below.
+The RTL is frozen at commit ``aca6748``: the files in ``rtl/`` are those of
+that commit. Until release, an RTL change is allowed when a report, a
+review finding or a failing test gives its reason; it reruns the bench,
+coverage and mutants, and moves the freeze commit named here. An ECO is
+made only where a change is asked for as an ECO: it is then a script on the
+frozen design's routed database, with its own sign-off configuration. The
+outline stays fixed from the freeze: what closure adds must fit in it. The
+outlines at the planned utilization, from the synthesized netlists of that
+RTL with scan flops, are given below; the specification's limits hold them
+as ``die_area_um2`` goals of at most 9,580 um2 (ASAP7) and 1,250,000 um2
+(IHP).
 
 ======== ================= ================== ====================
 Kit      Die width         Die height         Die area

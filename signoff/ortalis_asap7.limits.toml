@@ -82,3 +82,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# ---------------------------------------------------------------- outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 9580
