@@ -23,15 +23,17 @@ LOGS       = $(BUILD)/logs/$(PLATFORM_$(KIT))/ortalis_cal/base
 PLATFORM_asap7 = asap7
 PLATFORM_ihp   = ihp-sg13g2
 
-# The platform sets its own DONT_USE_CELLS, so ASAP7 takes the list from the
-# command line. DFFHQx4 has no scan twin and would stop the scan swap.
+# The platform sets its own DONT_USE_CELLS, so each kit takes the list from
+# the command line. DFFHQx4 has no scan twin and would stop the scan swap.
+# IHP adds sg13g2_buf_1 to the platform's list: repair had strung five of
+# them at 70 to 160 fF each on an entry select net, the worst path of run R2.
 DONT_USE_asap7 = DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
-DONT_USE_ihp   =
+DONT_USE_ihp   = DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1"
 
 # ABC maps ASAP7 to LVT and RVT only. Timing repair then takes SLVT where a
 # path needs it, which keeps the SLVT share under the leakage cap.
 SYNTH_DONT_USE_asap7 = DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL"
-SYNTH_DONT_USE_ihp   =
+SYNTH_DONT_USE_ihp   = DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1"
 
 ORFS_VARS = DESIGN_CONFIG=flow/$(KIT)/config.mk KIT=$(KIT) RTL_DIR=$(RTL_DIR) TAPS=$(TAPS) \
             WORK_HOME=$(BUILD) FLOW_VARIANT=base OR_SEED=$(OR_SEED) $(DONT_USE_$(KIT))
@@ -52,18 +54,21 @@ SYNTH_INPUTS  = $(STAMPS)/yosys constraints/ortalis_$(KIT).sdc scripts/size_tabl
 FLOOR_INPUTS  = $(STAMPS)/synth flow/common/floorplan.mk flow/$(KIT)/floorplan.mk \
                 scripts/units.tcl scripts/size_core.tcl scripts/scan_cells.tcl scripts/scan_swap.tcl \
                 flow/common/floorplan.tcl flow/common/regions.tcl flow/$(KIT)/pdn.tcl \
+                flow/common/layer_rc.tcl \
                 $(wildcard flow/$(KIT)/make_tracks.tcl)
 PLACE_INPUTS  = $(STAMPS)/floorplan flow/common/place.mk flow/$(KIT)/place.mk scripts/units.tcl \
-                flow/common/place_slices.tcl scripts/place_slices.tcl \
+                flow/common/place_slices.tcl scripts/place_slices.tcl flow/common/place_array.tcl \
                 flow/common/place_scan.tcl scripts/scan_stitch.tcl scripts/scan_cells.tcl \
                 flow/common/pins.tcl flow/common/place_ports.tcl flow/common/place_regions.tcl \
                 flow/common/place_repair.tcl flow/common/regions.tcl scripts/remove_chains.tcl
 CTS_INPUTS    = $(STAMPS)/place flow/common/cts.mk flow/$(KIT)/cts.mk constraints/ortalis_$(KIT).sdc \
-                flow/common/cts_prepare.tcl flow/common/cts_repair.tcl scripts/scan_cells.tcl scripts/remove_chains.tcl
+                flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/clock_split.tcl \
+                flow/common/clock_trim.tcl \
+                scripts/scan_cells.tcl scripts/remove_chains.tcl
 GRT_INPUTS    = $(STAMPS)/cts flow/common/route.mk flow/$(KIT)/route.mk \
                 $(wildcard flow/$(KIT)/grt_layers.tcl)
 ROUTE_INPUTS  = $(STAMPS)/grt
-ECO_INPUTS    = $(STAMPS)/route flow/common/eco.tcl flow/common/eco_extract.tcl
+ECO_INPUTS    = $(STAMPS)/route flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/extract_rc.tcl flow/common/clock_split.tcl
 FINAL_INPUTS  = $(STAMPS)/eco $(wildcard flow/$(KIT)/final_rc.tcl)
 
 # stage NAME, input files, commands, settings of this stage alone
@@ -81,7 +86,7 @@ define stage
 	fi
 endef
 
-.PHONY: all yosys synth floorplan place cts grt route eco final check check-slices clock-report clock-report-fails ci signoff clean
+.PHONY: all yosys synth floorplan place cts grt route eco final check check-slices clock-report clock-report-fails correlate pictures ci signoff clean
 all: final
 
 # ------------------------------------------------------------------------------
@@ -126,15 +131,22 @@ cts: place
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# Setup is repaired at global route to a margin of its own: on the IHP
+# database of run R2, global-route estimates read the worst path 0.50 ns
+# better than sign-off, and extraction with sign-off's capacitance factor
+# read it equal (make correlate, runs/r3_closure.rst).
+GRT_SETUP_MARGIN_asap7 ?= 10
+GRT_SETUP_MARGIN_ihp   ?= 0.50
+
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),\
-	    $(ORFS) do-grt)
+	    $(ORFS) SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN_$(KIT)) do-grt,\
+	    SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN_$(KIT)))
 
-# DRT_ITER_<kit> caps the detailed router's passes. ASAP7's router needed 40
-# to 50 minutes a pass on 6 threads (run R1), so its run stops after a set
-# number of passes and the violations left are reported by sign-off. Empty
-# means the router's own limit.
-DRT_ITER_asap7 ?= 4
+# DRT_ITER_<kit> caps the detailed router's passes for trials (the last
+# pass counted from 0). Empty means the router's own limit, which a release
+# build keeps.
+DRT_ITER_asap7 ?=
 DRT_ITER_ihp   ?=
 DRT_ARGS = $(if $(DRT_ITER_$(KIT)),DETAILED_ROUTE_END_ITERATION=$(DRT_ITER_$(KIT)))
 
@@ -147,12 +159,12 @@ route: grt
 # ------------------------------------------------------------------------------
 # The ECO works in a flow variant of its own, so that the routed database of
 # the base variant stays as the router left it.
-# The ECO times on parasitics extracted from the routed database. It splits
-# clock nets over ECO_CLOCK_FANOUT loads (IHP's Liberty limit of 8; 0 for
-# none), repairs slew, capacitance and fanout, sizes cells for setup when
-# ECO_SETUP is 1, to ECO_SETUP_MARGIN in the library's time unit, and repairs
-# hold. IHP's margin covers sign-off's slow-corner parasitics, which read the
-# worst path 0.44 ns later than the flow's extraction (run R2). ECO_ITER caps
+# The ECO times on parasitics extracted from the routed database, with
+# sign-off's capacitance factor per corner, which read the IHP worst path of
+# run R2 exactly as sign-off did (-1.708 ns). It splits clock nets over
+# ECO_CLOCK_FANOUT loads (IHP's Liberty limit of 8; 0 for none), repairs
+# slew, capacitance and fanout, sizes cells for setup when ECO_SETUP is 1, to
+# ECO_SETUP_MARGIN in the library's time unit, and repairs hold. ECO_ITER caps
 # the router's passes over the changed nets (empty: the router's own limit),
 # and ECO_REROUTE = 1 routes every signal net again (see eco.tcl).
 # IHP keeps setup sizing off: its 1,919 resized cells left a placement that
@@ -164,7 +176,7 @@ route: grt
 ECO_SETUP_asap7        ?= 1
 ECO_SETUP_ihp          ?= 0
 ECO_SETUP_MARGIN_asap7 ?= 0
-ECO_SETUP_MARGIN_ihp   ?= 0.45
+ECO_SETUP_MARGIN_ihp   ?= 0
 ECO_CLOCK_FANOUT_asap7 ?= 0
 ECO_CLOCK_FANOUT_ihp   ?= 8
 ECO_ITER_asap7         ?= 1
@@ -246,6 +258,44 @@ clock-report-fails:
 	else \
 	    grep -E "FAIL|failed" $(LOGS)/clock_report_fails.log | head -3; echo "clock-report-fails: failed as it must"; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# Placed picture with unit legend, congestion map at global route and, once
+# there is a GDS, the routed picture, all in doc/images
+PICTURE_GDS ?= $(wildcard $(FINAL)/6_final.gds)
+
+pictures:
+	scripts/pictures.sh $(KIT) $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(PICTURE_GDS)
+
+# ------------------------------------------------------------------------------
+# Slack by parasitics source
+# ------------------------------------------------------------------------------
+# The worst setup slack of one database at the slow corner, from placement
+# and global-route estimates and from extraction with sign-off's capacitance
+# factor, to set the flow's margins against sign-off's figure.
+CORRELATE_ODB ?= $(FINAL)/6_final.odb
+SLOW_LIBS_asap7 = WC_NLDM_LIB_FILES
+SLOW_LIBS_ihp   = SLOW_LIB_FILES
+
+correlate:
+	@test -s $(CORRELATE_ODB) || { echo "correlate: no database $(CORRELATE_ODB)"; exit 1; }
+	@mkdir -p $(BUILD)/correlate
+	@for method in placement global_route extract extracted; do \
+	    env KIT=$(KIT) CORNER=slow METHOD=$$method ODB=$(CORRELATE_ODB) OUT=$(BUILD)/correlate \
+	        LIBS="$(call orfs_value,$(SLOW_LIBS_$(KIT)))" SDC=constraints/ortalis_$(KIT).sdc \
+	        PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) RCX_RULES=$(call orfs_value,RCX_RULES) \
+	        WIRE_CAP_SCALE="$(call orfs_value,WIRE_CAP_SCALE)" GRT_LAYERS_TCL=$(wildcard flow/$(KIT)/grt_layers.tcl) \
+	        MIN_ROUTING_LAYER=$(call orfs_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) \
+	        $(OPENROAD) scripts/correlate.tcl > $(BUILD)/correlate/$$method.log 2>&1 || \
+	        { echo "correlate: $$method failed, see $(BUILD)/correlate/$$method.log"; exit 1; }; \
+	    [ $$method != extract ] || continue; \
+	    slack=$$(sed -n 's/^worst slack max //p' $(BUILD)/correlate/$$method.log); \
+	    tns=$$(sed -n 's/^tns max //p' $(BUILD)/correlate/$$method.log); \
+	    [ -n "$$slack" ] && [ -n "$$tns" ] || { echo "correlate: no slack in $(BUILD)/correlate/$$method.log"; exit 1; }; \
+	    printf "correlate: %-5s %-12s setup %10s  tns %12s\n" $(KIT) $$method $$slack $$tns; \
+	done
 
 # ------------------------------------------------------------------------------
 # Hand-off views

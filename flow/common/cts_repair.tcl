@@ -14,6 +14,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+# Nets of the built tree over CLOCK_FANOUT_LIMIT loads get a level of branch
+# buffers here, ahead of legalization and routing (0 for none).
+if {[info exists ::env(CLOCK_FANOUT_LIMIT)] && $::env(CLOCK_FANOUT_LIMIT) > 0} {
+    source flow/common/clock_split.tcl
+    set split_nets [dict create]
+    split_clock_nets [ord::get_db_block] $::env(CLOCK_FANOUT_LIMIT) cts_ split_nets
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Skew
+# ------------------------------------------------------------------------------
+if {[info exists ::env(CLOCK_TRIM_CLOCKS)] && $::env(CLOCK_TRIM_CLOCKS) ne ""} {
+    source flow/common/clock_trim.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Setup and hold at both corners
 # ------------------------------------------------------------------------------
 # The chains of rebuffer cells that setup repair leaves go, the paths that

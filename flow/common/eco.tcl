@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source flow/common/clock_split.tcl
 
 proc eco_report {label} {
     puts "eco: $label"
@@ -30,77 +31,15 @@ proc eco_report {label} {
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_iterations 30
-read_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner [sta::scenes] {
+    set spef $::env(RESULTS_DIR)/5_route_$corner.spef
+    if {![file exists $spef]} {
+        set spef $::env(RESULTS_DIR)/5_route.spef
+    }
+    read_spef -corner $corner $spef
+}
 eco_report "extracted parasitics"
 
-# ------------------------------------------------------------------------------
-# Clock nets over the fanout limit
-# ------------------------------------------------------------------------------
-# IHP's Liberty limits every pin to a fanout of 8, and the tree builder gave
-# the root of the fab_clk tree 32 leaf buffers (run R2). Such a net's loads
-# are split by halving along their wider spread until each group has at most
-# the limit, and each group gets a buffer of the driver's own type at its
-# centre. Every branch gains the same one stage, so the tree stays balanced.
-proc eco_groups {loads limit} {
-    if {[llength $loads] <= $limit} { return [list $loads] }
-    set xs {}; set ys {}
-    foreach load $loads { lappend xs [lindex $load 1]; lappend ys [lindex $load 2] }
-    set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
-    set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
-    set sorted [lsort -integer -index $index $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [eco_groups [lrange $sorted $half end] $limit]]
-}
-
-proc eco_split_clocks {block limit changed_var} {
-    upvar $changed_var changed
-    set count 0
-    foreach net [$block getNets] {
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-            if {[$iterm isInputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                           [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
-        }
-        if {$driver eq "" || [llength $loads] <= $limit} continue
-        if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [[$driver getInst] getName]]} continue
-        set master [[$driver getInst] getMaster]
-        set in ""; set out ""
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} continue
-            if {[$mterm getIoType] eq "INPUT"} { set in [$mterm getName] }
-            if {[$mterm getIoType] eq "OUTPUT"} { set out [$mterm getName] }
-        }
-        foreach group [eco_groups $loads $limit] {
-            set name "eco_clkbuf_$count"
-            set x 0; set y 0
-            foreach load $group { incr x [lindex $load 1]; incr y [lindex $load 2] }
-            set n [llength $group]
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation [expr {$x / $n - [$master getWidth] / 2}] [expr {$y / $n}]
-            $inst setPlacementStatus PLACED
-            set branch [odb::dbNet_create $block "eco_clknet_$count"]
-            $branch setSigType CLOCK
-            [$inst findITerm $in] connect $net
-            [$inst findITerm $out] connect $branch
-            foreach load $group {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $branch
-            }
-            dict set changed [$branch getName] $branch
-            incr count
-        }
-        dict set changed [$net getName] $net
-        utl::info FLW 972 "eco: [$net getName] had [llength $loads] loads, now [llength [eco_groups $loads $limit]] branch buffers"
-    }
-    return $count
-}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -117,7 +56,7 @@ set changed [dict create]
 
 global_route -start_incremental
 if {$::env(ECO_CLOCK_FANOUT) > 0} {
-    eco_split_clocks $block $::env(ECO_CLOCK_FANOUT) changed
+    split_clock_nets $block $::env(ECO_CLOCK_FANOUT) eco_ changed
 }
 # The nets that repair_design makes are timed by the wire-load model, which
 # gives them no wire. On IHP its 14 new buffers met 279 to 326 fF of routed

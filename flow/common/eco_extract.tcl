@@ -8,6 +8,6 @@
 # the ECO's own session it dropped the router's patches from the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
+
+source flow/common/extract_rc.tcl
+extract_corners $::env(RESULTS_DIR)/5_route

@@ -2,7 +2,13 @@
 # place_repair.tcl  --  setup repair after detailed placement
 # ==============================================================================
 
-# Repair runs at both corners. Hold waits for the clock tree.
+# Repair runs at both corners. Hold waits for the clock tree. The detailed
+# placement step sets neither the dont-use list nor the setup margin, so that
+# repair took sg13g2_buf_1 and repaired to zero slack (run R2).
+set_dont_use $::env(DONT_USE_CELLS)
+if {![info exists ::env(SETUP_SLACK_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(PLACE_SETUP_MARGIN)
+}
 estimate_parasitics -placement
 repair_timing_helper -setup
 

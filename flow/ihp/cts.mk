@@ -11,3 +11,11 @@ export CTS_BUF_LIST     = sg13g2_buf_8 sg13g2_buf_16
 export CTS_WIRE_LAYER   = Metal4
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
+
+# The tree builder left the fab_clk root with 32 leaf buffers (run R2)
+export CLOCK_FANOUT_LIMIT = 8
+
+# Early leaves delayed to within 0.18 ns of the latest (skew target 0.273 ns)
+export CLOCK_TRIM_CLOCKS = core_clk
+export CLOCK_TRIM_WINDOW = 0.18
+export CLOCK_TRIM_CELL   = sg13g2_buf_8

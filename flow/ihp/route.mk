@@ -8,8 +8,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/ihp/grt_layers.tcl
 # plain filler cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# The incremental global route after repair_design stopped on a gated clock
-# net with GRT-0183 (heap underflow during 3D maze routing), a known fault of
-# this router version. Repair therefore runs at the clock tree and again on
-# the routed database, with extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired at global route too. Its incremental global route had
+# stopped with GRT-0183 (heap underflow in 3D maze routing) on the root net of
+# a gated clock that carried the tree's non-default rule; with the rule
+# dropped before global routing (grt_layers.tcl), the repair and its
+# incremental routes ran through on the same database.
