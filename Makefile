@@ -148,7 +148,10 @@ grt: cts
 # build keeps.
 DRT_ITER_asap7 ?=
 DRT_ITER_ihp   ?=
-DRT_ARGS = $(if $(DRT_ITER_$(KIT)),DETAILED_ROUTE_END_ITERATION=$(DRT_ITER_$(KIT)))
+# The router writes its violations after every pass (5_route_drc.rpt-N), so
+# that a run can be judged by where its first passes leave them.
+DRT_ARGS = DETAILED_ROUTE_ARGS="-or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1 \
+           $(if $(DRT_ITER_$(KIT)),-droute_end_iter $(DRT_ITER_$(KIT)))"
 
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),\
@@ -179,7 +182,7 @@ ECO_SETUP_MARGIN_asap7 ?= 0
 ECO_SETUP_MARGIN_ihp   ?= 0
 ECO_CLOCK_FANOUT_asap7 ?= 0
 ECO_CLOCK_FANOUT_ihp   ?= 8
-ECO_ITER_asap7         ?= 1
+ECO_ITER_asap7         ?=
 ECO_ITER_ihp           ?=
 ECO_REROUTE_asap7      ?= 0
 ECO_REROUTE_ihp        ?= 0
@@ -247,6 +250,7 @@ clock-report:
 	    platform_dir=$$($(ORFS) print-PLATFORM_DIR | sed -n 's/^PLATFORM_DIR: //p'); \
 	    [ -n "$$libs" ] || { echo "FAIL  no Liberty for $$corner"; status=1; continue; }; \
 	    env KIT=$(KIT) CORNER=$$corner LIBS="$$libs" ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) \
+	        WIRE_CAP_SCALE="$(call orfs_value,WIRE_CAP_SCALE)" \
 	        SDC=constraints/ortalis_$(KIT).sdc PLATFORM_DIR=$$platform_dir \
 	        $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status

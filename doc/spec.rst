@@ -318,6 +318,18 @@ registers, each group in its own rows. The slice placement script finds
 these registers by name, places them at computed sites on both kits, writes
 the table of sites and sets them firm.
 
+On ASAP7 the level table and the segment table are placed as arrays, one
+entry a row and one bit a column, with the entry's clock gate and select
+flops in the middle of its row. An entry takes every second row, and a
+column is 2.16 um wide, so that the read multiplexers and the write logic
+fit between the flops. A segment table entry (36 data flops, two select
+flops and the gate) takes two rows. Left to the placer, the flops of one
+entry had spread by bit over the whole table, and the 96 gated clock trees
+crossed one another in a corner that the router could not clear. The
+arrays are firm, like the slice registers. On IHP the same arrays lengthened
+the register read path by 0.6 ns at placement, so the IHP tables are left
+to the placer.
+
 ``core_clk`` enters on the south edge below the boundary between the west
 region and the tap array, because most of its sinks lie in those two
 regions. The ``cfg_*`` pins, ``fab_clk`` and ``fab_rst_n`` sit on the north
@@ -375,6 +387,14 @@ path between gated and free registers. With 250 um the registers are reached
 after 1.72 ns. The IHP clock nets are routed at the default width and
 spacing, without the tree's non-default rule, because the global router of
 this tool version stopped on such nets in its incremental passes.
+
+The tool's balance of gated against free branches leaves some leaves early,
+on ASAP7 the register bank behind its gate and on IHP a few free leaves. After
+the tree is built, each leaf net whose earliest register arrives more than
+a set window before the latest register (30 ps on ASAP7, 0.18 ns on IHP, at
+the slow corner) gets one buffer in front of its registers (BUFx4 or
+sg13g2_buf_8), in up to two rounds. IHP clock nets over the fanout limit of
+8 are split at the same point by one level of branch buffers.
 
 The targets below are checked at the slow, typical and fast corners by
 ``make clock-report``. Skew is held to 5% of the functional period, the

@@ -25,8 +25,28 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
+    set spef $::env(SPEF)
     set source "extracted parasitics"
+
+    # Sign-off's capacitance factor for this corner, if the kit has one
+    set scales {}
+    if {[info exists ::env(WIRE_CAP_SCALE)]} { set scales $::env(WIRE_CAP_SCALE) }
+    if {[dict exists $scales $corner]} {
+        set scale [dict get $scales $corner]
+        set input [open $spef]
+        set text [read $input]
+        close $input
+        if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+            puts "FAIL  no '*C_UNIT 1 PF' line in $spef"
+            exit 1
+        }
+        set spef [file join [file dirname $::env(ODB)] clock_report_$corner.spef]
+        set output [open $spef w]
+        puts -nonewline $output $text
+        close $output
+        append source ", capacitance times $scale"
+    }
+    read_spef $spef
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement

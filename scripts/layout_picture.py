@@ -12,7 +12,7 @@ units = ["u_correct", "u_estimate", "u_schedule", "u_registers", "u_access",
 colours = [0xd62728, 0xff7f0e, 0x8c564b, 0xe377c2, 0xbcbd22,
            0x9467bd, 0x1f77b4, 0x2ca02c, 0x17becf]
 other_colour = 0xc8c8c8
-descriptions = ["segment table and correction", "level table and estimator", "skip schedule and reference sequence",
+descriptions = ["segment table and correction", "level table and estimator", "skip schedule and sequence",
                 "registers", "register access", "fabric interface", "prediction", "update", "output"]
 
 layout = db.Layout()
