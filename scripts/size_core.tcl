@@ -58,6 +58,16 @@ set row       [expr {$site / $dbu}]
 set die_h     [expr {$height + 2 * $margin}]
 set die_w     [expr {$ratio * $die_h}]
 
+# From the RTL freeze on the outline stays as it was, and what closure adds
+# must fit in it.
+if {[info exists ::env(FROZEN_DIE_UM)] && $::env(FROZEN_DIE_UM) ne ""} {
+    lassign $::env(FROZEN_DIE_UM) die_w die_h
+    set width  [expr {$die_w - 2 * $margin}]
+    set height [expr {$die_h - 2 * $margin}]
+    puts [format "outline fixed at the RTL freeze, cells at %.1f%% of the core" \
+        [expr {100 * $cells / ($width * $height)}]]
+}
+
 proc grid {value} { return [format %.3f [expr {round($value * 1000) / 1000.0}]] }
 
 set out [open $::env(OUT)/core_area.mk w]

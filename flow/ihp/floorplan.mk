@@ -3,6 +3,8 @@
 # ==============================================================================
 
 export CORE_UTIL_TARGET = 0.58
+# Die at the RTL freeze (specification section 9)
+export FROZEN_DIE_UM    = 1413.834 883.646
 export CORE_MARGIN_UM   = 7.56
 export IO_PLACER_H      = Metal3
 export IO_PLACER_V      = Metal2
