@@ -19,20 +19,23 @@ the flow's worst hold slack after the clock tree. Rows at sign-off give
 every corner; cell area of all cells but fill), and DRC
 says whether its ``drc`` item found violations.
 
-=== ===== ======= ==== ========= ======== ======= ======== ======== === ===========
-Run Kit   Commit  TAPS Stage     WNS      TNS     Hold     Overflow DRC Cell area
-=== ===== ======= ==== ========= ======== ======= ======== ======== === ===========
-P1  asap7 1e70fac 10   placement -27.5 ps -283 ps n/a      n/a      n/a 6,030 um2
-P1  ihp   1e70fac 10   placement -0.74 ns -529 ns n/a      n/a      n/a 620,567 um2
-P2  asap7 82571cf 8    placement +0.3 ps  0       n/a      n/a      n/a 5,239 um2
-P2  ihp   82571cf 8    placement -0.43 ns -163 ns n/a      n/a      n/a 569,941 um2
-P3  asap7 aca6748 8    placement +2.7 ps  0       n/a      n/a      n/a 5,087 um2
-P3  ihp   aca6748 8    placement -0.27 ns -110 ns n/a      n/a      n/a 586,216 um2
-R1  asap7 49f03a4 8    grt       -0.6 ps  -0.9 ps +7 ps    0        n/a 5,087 um2
-R1  ihp   1d05ecf 8    grt       -0.93 ns -985 ns +0.03 ns 0        n/a 586,216 um2
-R2  asap7 7d3d040 8    sign-off  -58.9 ps -1.31 ns +0.9 ps  0        yes 5,699 um2
-R2  ihp   7d3d040 8    sign-off  -1.71 ns -859 ns +0.02 ns 0        no  799,009 um2
-=== ===== ======= ==== ========= ======== ======= ======== ======== === ===========
+=== ===== ======= ==== ========= ======== ========= ======== ======== === ===========
+Run Kit   Commit  TAPS Stage     WNS      TNS       Hold     Overflow DRC Cell area
+=== ===== ======= ==== ========= ======== ========= ======== ======== === ===========
+P1  asap7 1e70fac 10   placement -27.5 ps -283 ps   n/a      n/a      n/a 6,030 um2
+P1  ihp   1e70fac 10   placement -0.74 ns -529 ns   n/a      n/a      n/a 620,567 um2
+P2  asap7 82571cf 8    placement +0.3 ps  0         n/a      n/a      n/a 5,239 um2
+P2  ihp   82571cf 8    placement -0.43 ns -163 ns   n/a      n/a      n/a 569,941 um2
+P3  asap7 aca6748 8    placement +2.7 ps  0         n/a      n/a      n/a 5,087 um2
+P3  ihp   aca6748 8    placement -0.27 ns -110 ns   n/a      n/a      n/a 586,216 um2
+R1  asap7 49f03a4 8    grt       -0.6 ps  -0.9 ps   +7 ps    0        n/a 5,087 um2
+R1  ihp   1d05ecf 8    grt       -0.93 ns -985 ns   +0.03 ns 0        n/a 586,216 um2
+R2  asap7 7d3d040 8    sign-off  -58.9 ps -1.31 ns  +0.9 ps  0        yes 5,699 um2
+R2  ihp   7d3d040 8    sign-off  -1.71 ns -859 ns   +0.02 ns 0        no  799,009 um2
+R3  asap7 ca1dd40 8    grt       +10.6 ps 0         +20.0 ps 0        n/a n/a
+R3  ihp   ca1dd40 8    grt       -1.29 ns -1,278 ns +0.10 ns 0        n/a n/a
+R3  ihp   ca1dd40 8    sign-off  -1.81 ns -858 ns   +0.10 ns 0        no  822,232 um2
+=== ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
 records of section 2 give the cause and fix behind each step.
@@ -49,4 +52,7 @@ Record                       Subject
 ``r1_first_route.rst``       clock trees, global and detailed routing
 ``r2_first_signoff.rst``     final databases, whole sign-off runs, ECO and
                              ASAP7 routability trials
+``r3_closure.rst``           parasitics against sign-off, IHP synthesis and
+                             repair, ASAP7 table arrays, clock trim, IHP
+                             sign-off
 ============================ ================================================

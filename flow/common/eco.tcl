@@ -134,11 +134,34 @@ if {[dict size $changed] > 0} {
     append_env_var route_args OR_SEED -or_seed 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend route_args -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-    detailed_route {*}$route_args
+
+    # The router can stop with DRT-1231 on a pin of a net that the ECO left
+    # alone, next to a new cell (ASAP7, run R3). That net's wires go too, and
+    # the router runs again, up to five times.
+    proc eco_detailed_route {block route_args} {
+        for {set attempt 1} {$attempt <= 5} {incr attempt} {
+            utl::teeStringBegin
+            set failed [catch {detailed_route {*}$route_args} message]
+            set log [utl::teeStringEnd]
+            if {!$failed} { return }
+            if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+                error $message
+            }
+            set split [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} { error "eco: no instance for pin $pin_name" }
+            set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+            utl::info FLW 973 "eco: [$net getName] routed again for pin access of $pin_name"
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        error "eco: the router stopped on pin access five times"
+    }
+
+    eco_detailed_route $block $route_args
     set rounds 0
     while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
-        detailed_route {*}$route_args
+        eco_detailed_route $block $route_args
         incr rounds
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

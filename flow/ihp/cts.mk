@@ -15,7 +15,9 @@ export CTS_BUF_DISTANCE = 250
 # The tree builder left the fab_clk root with 32 leaf buffers (run R2)
 export CLOCK_FANOUT_LIMIT = 8
 
-# Early leaves delayed to within 0.18 ns of the latest (skew target 0.273 ns)
+# Early leaves delayed to within 0.18 ns of the latest (skew target 0.273 ns).
+# A trim buffer of sg13g2_buf_8 left two clock pins at 160 ps of slew at the
+# typical corner, over the 150 ps limit (run R3).
 export CLOCK_TRIM_CLOCKS = core_clk
 export CLOCK_TRIM_WINDOW = 0.18
-export CLOCK_TRIM_CELL   = sg13g2_buf_8
+export CLOCK_TRIM_CELL   = sg13g2_buf_16

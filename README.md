@@ -10,23 +10,25 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: not signed off.** The RTL is frozen (section 9 of the
-specification). Both levels have been taken to GDS and through a whole
-`signoff run` (run R2, commit 7d3d040; verdicts SIGNOFF FAIL, figures in
-`runs/signoff.csv`). IHP passes every layout check, DRC and LVS among them,
-and misses setup by 1.71 ns at the slow corner and two electrical limits.
-ASAP7 passes IR drop, grid, power and the function checks, but its detailed
-route was stopped after five passes with 2,311 violations, which leave DRC
-and LVS failures, and it misses setup by 58.9 ps and the slew limit.
-`signoff/pending` lists every open item with its figure and cause.
+specification). The latest whole `signoff run` of IHP (run R3, flow of
+commit ca1dd40) passes every layout check, DRC and LVS among them, meets
+hold by 0.097 ns and the fanout and capacitance limits, and misses setup by
+1.81 ns at the slow corner, seven slew limits, two clock-pin slews and the
+die-area goal; the outline and the clock trim cell have been fixed in the
+flow since. ASAP7's route of the current flow (run R3, level and segment
+tables placed as arrays) reached no router violation in ten passes, against
+2,311 left in run R2; its ECO, final database and sign-off are not yet
+done, so its sign-off figures are still run R2's. `signoff/pending` lists
+every open item with its figure and cause.
 
 ![IHP routed](doc/images/ortalis_ihp_routed.png)
 
 The picture shows the routed IHP block of run R2, west at the left, Metal2
-to Metal5 with the TopMetal straps. `doc/images/ortalis_asap7_routed.png`
-shows the routed ASAP7 block, and `doc/images/ortalis_asap7_placed.png` the
-placed ASAP7 block by unit (run P3): segment correction, reference
-estimator and scheduler in the west fence, the predictor's tap bands in the
-middle and the output strip at the east edge.
+to Metal5 with the TopMetal straps. `doc/images/ortalis_asap7_placed.png`
+shows the placed ASAP7 block of run R3 with a legend of the units (the level
+and segment tables as arrays at the west edge, the predictor's tap bands in
+the middle, the output strip at the east edge), and
+`doc/images/ortalis_asap7_congestion.png` its global-route usage per layer.
 
 ## Targets and results
 
@@ -37,31 +39,32 @@ database with extracted parasitics.
 
 | Target | ASAP7 | Measured | IHP | Measured | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | -58.9 ps, 100 endpoints | 5.464 ns | -1.71 ns, 1,845 endpoints | R2, 7d3d040 |
-| Hold, every corner | met | +0.9 ps | met | +0.024 ns | R2, 7d3d040 |
-| Clock skew, slow corner | 44 ps | 57 ps | 0.273 ns | 0.309 ns | R2, own clock report |
-| Clock insertion, slow corner | 355 ps | 349 ps | 2.185 ns | 1.902 ns | R2, own clock report |
+| Core clock, slow corner | 888.8 ps | -58.9 ps, 100 endpoints (R2) | 5.464 ns | -1.81 ns, 1,441 endpoints | R2, 7d3d040; R3, ca1dd40 |
+| Hold, every corner | met | +0.9 ps (R2) | met | +0.097 ns | R2, 7d3d040; R3, ca1dd40 |
+| Clock skew, slow corner | 44 ps | 57 ps (R2); 29 ps at the clock tree (R3) | 0.273 ns | 0.266 ns | R2, R3, own clock report |
+| Clock insertion, slow corner | 355 ps | 349 ps (R2); 300 ps at the clock tree (R3) | 2.185 ns | 2.058 ns | R2, R3, own clock report |
 | Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | R2, bench |
 | Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | R2, bench |
 | Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3, aca6748 |
-| Outline | 1.6:1 | 123.758 x 77.349 um | 1.6:1 | 1413.834 x 883.646 um | R2 |
+| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um | 1.6:1, 1,250,000 um2 | 1419.350 x 887.093 um in R3 (1,259,105 um2), now fixed at 1413.834 x 883.646 um | R2, R3 |
 | Starting utilization | 60% | 59.6%, final 62.5% | 58% | 59.7%, final 66.0% | P3, R2 |
 | SLVT share | at most 28% | 1.3% final | | | R2 |
 | Scan chains | 7 + 1, within 1% | 7 x 753 to 754, 145 | 7 + 1, within 1% | 7 x 752, 145 | R2 |
 | Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | R2 |
 | Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R2 |
 | Global route overflow | none | 0 | none | 0 | R1 |
-| Detailed routing | no violation | 2,311 after five capped passes | no violation | none | R2 |
-| DRC, LVS | clean | fail (routing violations) | clean | pass | R2 |
+| Detailed routing | no violation | none after ten passes (R3) | no violation | none | R3 |
+| DRC, LVS | clean | fail (R2); R3 not yet signed off | clean | pass | R2, R3 |
 | IR drop | 2% | pass | 3% | pass | R2 |
-| Power | | 16.4 mW | | 70.4 mW | R2 |
+| Power | | 16.4 mW (R2) | | 73.1 mW | R2, R3 |
 | RTL coverage | 90% lines and branches | 99.8%, 99.5% | 90% lines and branches | 99.4%, 99.1% | CI, b3d2543 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | R2 |
 
-The skew and insertion figures come from `make clock-report` on the final
-databases with the flow's extracted parasitics. The ASAP7 skew also misses
-at the typical corner (45 ps); IHP's 0.309 ns comes from a few registers at
-each end, since 1% to 99% of its 5,269 registers lie within 0.233 ns.
+The skew and insertion figures come from `make clock-report`, on the final
+databases with extracted parasitics and sign-off's capacitance factor, or
+where noted on the clock-tree database with placement estimates. Early
+clock leaves now get one trim buffer after the tree is built (run record
+R3). Run R2's figures are on its final databases without the factor.
 
 ## Closed and open
 
@@ -69,22 +72,19 @@ Closed: the interface specification and plan (`doc/`), the bit-exact model
 and the self-checking testbench, whose twelve runs pass on the RTL, the
 mutation and coverage checks of `signoff`, the constraints by mode, the flow
 from synthesis to GDS on both kits with scan stitched and the tap array at
-its scripted sites (within 0.000 um after routing on both), clock trees
-built from the sink distribution, the ASAP7 grid with M8 and M9 straps, the
-clock-domain crossing entries, the scan shift simulation on both final
-netlists, the clock report, the views, the ECO stage, the RTL freeze, and a
-whole `signoff run` of each level with its verdict recorded.
+its scripted sites, the ASAP7 grid with M8 and M9 straps, the clock-domain
+crossing entries, the scan shift simulation, the clock report, the views,
+the ECO stage and the RTL freeze. Since run R2 the flow's parasitics carry
+sign-off's capacitance factor (its extraction now reads the IHP worst path
+exactly as sign-off, `make correlate`), setup is repaired at global route,
+clock nets are split at the fanout limit and early clock leaves trimmed
+after the tree is built, hold has a written margin, and the ASAP7 tables are
+placed as arrays, which let the router finish (run record R3).
 
-Open, each listed in `signoff/pending`: IHP setup (1.71 ns) and two
-electrical limits; ASAP7 routing, DRC and LVS (a congested corner at the
-estimator's entries), setup (58.9 ps) and slew; core clock skew on both
-kits. The committed flow has changes that the release run R2 did not use:
-an ECO on extracted parasitics that splits clock nets at the fanout limit
-and repairs hold (on ASAP7 also slew, capacitance and fanout, and setup by
-sizing; on IHP those repairs cost setup, run record R2), and an ASAP7
-placement
-at a density of 0.66, which halved the router's violations after two passes
-in a trial (run record R2).
+Open, each listed in `signoff/pending`: IHP setup (1.81 ns), slew on its
+enable nets and the checks of its latest changes; everything ASAP7 after
+its route, since its ECO, final database and sign-off of the current flow
+are still to run.
 
 ## Tools
 
@@ -117,6 +117,8 @@ start a bench script ("Text file busy").
 | `make views KIT=asap7` | LEF, Liberty per corner, GDS, netlist, SPEF, SDC and pin-order files in `build/asap7/views/` |
 | `make clock-report KIT=asap7` | clock skew and insertion delay at three corners against their targets |
 | `make scan-sim KIT=asap7` | scan shift simulation through every chain of the final netlist |
+| `make correlate KIT=ihp` | worst setup slack of one database (`CORRELATE_ODB=`) from placement and global-route estimates and from extraction with sign-off's capacitance factor |
+| `make pictures KIT=asap7` | placed picture with unit legend, global-route congestion map per layer and, with a GDS, the routed picture in `doc/images/` |
 | `make check KIT=asap7` | outline, utilization, pin sides, layers, chains, supplies, SLVT share (`CHECK_ODB=` for another stage) |
 | `make check-slices KIT=asap7` | tap-array registers against their sites |
 | `make -f tb/Makefile bench` | the twelve testbench runs on the RTL |
