@@ -311,3 +311,67 @@ four-state check    passed
 
 Power is 73.1 mW (70.4 mW in run R2).
 
+9 ASAP7 sign-off (run R3)
+=========================
+
+The ECO on the routed database of section 4 (commit 0688a3b) read -11.4 ps
+of setup and +16.8 ps of hold on extracted parasitics. It resized two cells
+and inserted 76 hold buffers, and 181 nets were routed again. The router
+stopped once on DRT-1231 for ``u_predict/partial_carry[220]``'s scan enable
+pin, rerouted that net (``net7553``) and then went from 1,195 violations to
+744, 721, 19, 7, 7 and none (80 minutes on 8 threads, with the IHP run
+beside it). The antenna check found nothing. The stage stamps up to the
+route were rewritten for commit c9459ef without running again, because
+its outline change gives ASAP7 the same ``core_area.mk``.
+
+The project's own checks on the final database all passed:
+
+=================== ====================================================
+Check               Result
+=================== ====================================================
+floorplan           passed: utilization 64.7% of 9,124 um2, SLVT 581 of
+                    41,275 cells (1.4%)
+slices              passed
+clock report        passed: ``core_clk`` skew 0.031, 0.026 and 0.023 ns at
+                    slow, typical and fast (target 0.044 ns), insertion
+                    0.273 ns (target 0.355 ns)
+scan shift          passed
+views               passed
+=================== ====================================================
+
+The first ``signoff run`` failed only on the pending rows of run R2, under
+which nothing failed any more: ``routing``, ``drc``, ``lvs``, ``slack`` and
+``electrical`` passed. Setup is +5.96 ps and hold +7.95 ps at sign-off,
+the die is 9,572.6 um2 (goal 9,580 um2), the cell area 5,907.6 um2, the
+wire 217,800 um and the power 16.6 mW. The drc item notes 45,221 markers
+in 19 rules that stock blocks break too, which it does not judge, and ran
+its deck on 36 of the die's 104 windows. The hold at sign-off is 12 ps
+below the flow's margin of 20 ps, so the flow's fast-corner view still
+reads hold more optimistically than sign-off by about that much. With the
+rows removed, ``signoff run`` was run again (section 10).
+
+10 ASAP7 verdict
+================
+
+With the ASAP7 rows and the clock-report row taken out of
+``signoff/pending``, ``signoff run signoff/ortalis_asap7.toml --record``
+on the same final database ended SIGNOFF PASS: 27 checks passed, and
+``frozen``, ``macros``, ``antenna``, ``rebuilt``, ``levels``, ``faults``
+and ``record`` had nothing to judge. Its figures are in
+``runs/signoff.csv``. This run was made in the working checkout, stage by
+stage over the session, not by one ``make signoff`` from a clean checkout,
+which is still to be done.
+
+11 Not run or still open
+========================
+
+* IHP with the slew and capacitance margins, the ``sg13g2_buf_16`` trim cell
+  and the frozen outline: placed and through the clock tree in a separate
+  build (placement -0.11 ns, clock tree -0.41 ns, 5,740 buffers from the
+  slew repair, +7.7% area), not routed or signed off in this run.
+* IHP setup: no RTL change was made, because the logic alone fits; the
+  write-back and enable distribution over the segment table is the next
+  target if the margins do not close it.
+* ``make signoff`` from a clean checkout with an empty ``build/`` was not
+  run.
+

@@ -35,6 +35,7 @@ R2  ihp   7d3d040 8    sign-off  -1.71 ns -859 ns   +0.02 ns 0        no  799,00
 R3  asap7 ca1dd40 8    grt       +10.6 ps 0         +20.0 ps 0        n/a n/a
 R3  ihp   ca1dd40 8    grt       -1.29 ns -1,278 ns +0.10 ns 0        n/a n/a
 R3  ihp   ca1dd40 8    sign-off  -1.81 ns -858 ns   +0.10 ns 0        no  822,232 um2
+R3  asap7 0688a3b 8    sign-off  +6.0 ps  0         +8.0 ps  0        no  5,908 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The

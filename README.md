@@ -9,54 +9,58 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 `ortalis_asap7` on ASAP7 at 1.125 GHz and level `ortalis_ihp` on IHP SG13G2
 at 183 MHz.
 
-**Status: not signed off.** The RTL is frozen (section 9 of the
-specification). The latest whole `signoff run` of IHP (run R3, flow of
-commit ca1dd40) passes every layout check, DRC and LVS among them, meets
-hold by 0.097 ns and the fanout and capacitance limits, and misses setup by
-1.81 ns at the slow corner, seven slew limits, two clock-pin slews and the
-die-area goal; the outline and the clock trim cell have been fixed in the
-flow since. ASAP7's route of the current flow (run R3, level and segment
-tables placed as arrays) reached no router violation in ten passes, against
-2,311 left in run R2; its ECO, final database and sign-off are not yet
-done, so its sign-off figures are still run R2's. `signoff/pending` lists
-every open item with its figure and cause.
+**Status: `ortalis_asap7` SIGNOFF PASS; `ortalis_ihp` not signed off.**
+The RTL is frozen (section 9 of the specification). ASAP7's final database
+of run R3 (flow of commit 0688a3b, level and segment tables placed as
+arrays, clock trim) passed a whole `signoff run` with SIGNOFF PASS: setup
++6.0 ps and hold +8.0 ps at sign-off, routing, DRC and LVS clean, and the
+project's own checks pass. That run was made stage by stage in the working
+checkout; one `make signoff` from a clean checkout has not been run yet.
+The latest whole `signoff run` of IHP (run R3, flow of commit ca1dd40)
+passes every layout check, DRC and LVS among them, meets hold by 0.097 ns
+and the fanout and capacitance limits, and misses setup by 1.81 ns at the
+slow corner, seven slew limits, two clock-pin slews and the die-area goal;
+the outline, the trim cell and slew margins have been changed in the flow
+since and are not yet signed off. `signoff/pending` lists every open IHP
+item with its figure and cause.
 
-![IHP routed](doc/images/ortalis_ihp_routed.png)
+![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
 
-The picture shows the routed IHP block of run R2, west at the left, Metal2
-to Metal5 with the TopMetal straps. `doc/images/ortalis_asap7_placed.png`
-shows the placed ASAP7 block of run R3 with a legend of the units (the level
-and segment tables as arrays at the west edge, the predictor's tap bands in
-the middle, the output strip at the east edge), and
-`doc/images/ortalis_asap7_congestion.png` its global-route usage per layer.
+The picture shows the signed-off ASAP7 block of run R3, west at the left,
+M2 to M7 with the M8 and M9 straps. `doc/images/ortalis_asap7_placed.png`
+shows its placement with a legend of the units (the level and segment
+tables as arrays at the west edge, the predictor's tap bands in the middle,
+the output strip at the east edge), `doc/images/ortalis_asap7_congestion.png`
+its global-route usage per layer, and `doc/images/ortalis_ihp_routed.png`
+the routed IHP block of run R2.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run and commit it
 comes from (`runs/runs.rst`). Timing is the worst setup slack in `func` mode
-at the slow corner; figures of run R2 are `signoff run`'s own, on the final
+at the slow corner; figures of run R3 are `signoff run`'s own, on the final
 database with extracted parasitics.
 
 | Target | ASAP7 | Measured | IHP | Measured | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | -58.9 ps, 100 endpoints (R2) | 5.464 ns | -1.81 ns, 1,441 endpoints | R2, 7d3d040; R3, ca1dd40 |
-| Hold, every corner | met | +0.9 ps (R2) | met | +0.097 ns | R2, 7d3d040; R3, ca1dd40 |
-| Clock skew, slow corner | 44 ps | 57 ps (R2); 29 ps at the clock tree (R3) | 0.273 ns | 0.266 ns | R2, R3, own clock report |
-| Clock insertion, slow corner | 355 ps | 349 ps (R2); 300 ps at the clock tree (R3) | 2.185 ns | 2.058 ns | R2, R3, own clock report |
+| Core clock, slow corner | 888.8 ps | +6.0 ps | 5.464 ns | -1.81 ns, 1,441 endpoints | R3, 0688a3b (ASAP7), ca1dd40 (IHP) |
+| Hold, every corner | met | +8.0 ps | met | +0.097 ns | R3 |
+| Clock skew, slow corner | 44 ps | 31 ps (typical 26, fast 23) | 0.273 ns | 0.266 ns | R3, own clock report |
+| Clock insertion, slow corner | 355 ps | 273 ps | 2.185 ns | 2.058 ns | R3, own clock report |
 | Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | R2, bench |
 | Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | R2, bench |
 | Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3, aca6748 |
-| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um | 1.6:1, 1,250,000 um2 | 1419.350 x 887.093 um in R3 (1,259,105 um2), now fixed at 1413.834 x 883.646 um | R2, R3 |
+| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um (9,572.6 um2) | 1.6:1, 1,250,000 um2 | 1419.350 x 887.093 um in R3 (1,259,105 um2), now fixed at 1413.834 x 883.646 um | R3 |
 | Starting utilization | 60% | 59.6%, final 62.5% | 58% | 59.7%, final 66.0% | P3, R2 |
-| SLVT share | at most 28% | 1.3% final | | | R2 |
+| SLVT share | at most 28% | 1.4% final | | | R3 |
 | Scan chains | 7 + 1, within 1% | 7 x 753 to 754, 145 | 7 + 1, within 1% | 7 x 752, 145 | R2 |
 | Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | R2 |
 | Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R2 |
 | Global route overflow | none | 0 | none | 0 | R1 |
-| Detailed routing | no violation | none after ten passes (R3) | no violation | none | R3 |
-| DRC, LVS | clean | fail (R2); R3 not yet signed off | clean | pass | R2, R3 |
+| Detailed routing | no violation | none (ten passes, ECO six) | no violation | none | R3 |
+| DRC, LVS | clean | pass | clean | pass | R3 |
 | IR drop | 2% | pass | 3% | pass | R2 |
-| Power | | 16.4 mW (R2) | | 73.1 mW | R2, R3 |
+| Power | | 16.6 mW | | 73.1 mW | R3 |
 | RTL coverage | 90% lines and branches | 99.8%, 99.5% | 90% lines and branches | 99.4%, 99.1% | CI, b3d2543 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | R2 |
 
@@ -82,9 +86,8 @@ after the tree is built, hold has a written margin, and the ASAP7 tables are
 placed as arrays, which let the router finish (run record R3).
 
 Open, each listed in `signoff/pending`: IHP setup (1.81 ns), slew on its
-enable nets and the checks of its latest changes; everything ASAP7 after
-its route, since its ECO, final database and sign-off of the current flow
-are still to run.
+enable nets, and the sign-off of its latest flow changes. One `make
+signoff` from a clean checkout remains to be run for both levels.
 
 ## Tools
 
