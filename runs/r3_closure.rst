@@ -365,10 +365,15 @@ which is still to be done.
 11 Not run or still open
 ========================
 
-* IHP with the slew and capacitance margins, the ``sg13g2_buf_16`` trim cell
-  and the frozen outline: placed and through the clock tree in a separate
-  build (placement -0.11 ns, clock tree -0.41 ns, 5,740 buffers from the
-  slew repair, +7.7% area), not routed or signed off in this run.
+* IHP with slew and capacitance repaired to 40% and 80% of the Liberty
+  limits (``SLEW_MARGIN = 60``, ``CAP_MARGIN = 20``), the ``sg13g2_buf_16``
+  trim cell and the frozen outline, in a separate build: the slew repair
+  added 5,740 buffers (+7.7% area), placement read -0.11 ns (against -0.39)
+  and the clock tree -0.41 ns, but global route stopped with GRT-0232
+  (congestion too high) in the incremental route after timing repair, with
+  Metal2 at 54% overall. The margins are taken out of the flow again, so
+  that the committed IHP flow is the one of run R3 with the trim cell and
+  the outline changed; those two are not yet routed or signed off.
 * IHP setup: no RTL change was made, because the logic alone fits; the
   write-back and enable distribution over the segment table is the next
   target if the margins do not close it.
