@@ -20,8 +20,8 @@ The latest whole `signoff run` of IHP (run R3, flow of commit ca1dd40)
 passes every layout check, DRC and LVS among them, meets hold by 0.097 ns
 and the fanout and capacitance limits, and misses setup by 1.81 ns at the
 slow corner, seven slew limits, two clock-pin slews and the die-area goal;
-the outline, the trim cell and slew margins have been changed in the flow
-since and are not yet signed off. `signoff/pending` lists every open IHP
+the outline and the trim cell have been changed in the flow since and are
+not yet signed off. `signoff/pending` lists every open IHP
 item with its figure and cause.
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
