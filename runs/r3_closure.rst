@@ -122,8 +122,8 @@ entries. Sign-off's worst path runs from
 2.05 ns of slew (1.66 ns) to an offset entry. That gate has no stronger
 size in the library, its slew lies under the Liberty limit of 2.507 ns, so
 ``repair_design`` leaves it, and the timing repair at global route did not
-buffer it. The next run repairs slew to 40% and capacitance to 80% of the
-Liberty limits (``SLEW_MARGIN = 60``, ``CAP_MARGIN = 20`` on IHP).
+buffer it. A trial that repaired slew to 40% and capacitance to 80% of
+the Liberty limits stopped in global route (section 11).
 
 Two trials did not help. Placing the IHP level and segment tables as
 arrays (section 4) took placement from -0.39 to -1.02 ns, because the
