@@ -26,8 +26,11 @@ result() {
 # ------------------------------------------------------------------
 # Both levels to GDS, side by side
 # ------------------------------------------------------------------
+# NUM_CORES_<level> sets one level's threads (default NUM_CORES, then 6), so
+# that the two levels share the machine without oversubscribing it.
 for level in $levels; do
-    make final KIT=$level NUM_CORES=$cores > "$logs/final_$level.txt" 2>&1 &
+    eval "level_cores=\${NUM_CORES_$level:-$cores}"
+    make final KIT=$level NUM_CORES=$level_cores > "$logs/final_$level.txt" 2>&1 &
     eval "final_$level=$!"
 done
 for level in $levels; do
