@@ -13,3 +13,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # a gated clock that carried the tree's non-default rule; with the rule
 # dropped before global routing (grt_layers.tcl), the repair and its
 # incremental routes ran through on the same database.
+
+# Antenna repair runs after detailed routing only. On the frozen outline its
+# round at global route inserted 61 diodes and the incremental global route
+# that followed stopped with GRT-0232 (congestion too high) at 36% usage
+# with no overflow in the full route before it (run R4); the same stop ended
+# a run with slew margins (run R3). The detailed router's antenna rounds
+# remain (MAX_REPAIR_ANTENNAS_ITER_DRT).
+export SKIP_ANTENNA_REPAIR = 1
