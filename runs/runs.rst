@@ -36,6 +36,11 @@ R3  asap7 ca1dd40 8    grt       +10.6 ps 0         +20.0 ps 0        n/a n/a
 R3  ihp   ca1dd40 8    grt       -1.29 ns -1,278 ns +0.10 ns 0        n/a n/a
 R3  ihp   ca1dd40 8    sign-off  -1.81 ns -858 ns   +0.10 ns 0        no  822,232 um2
 R3  asap7 0688a3b 8    sign-off  +6.0 ps  0         +8.0 ps  0        no  5,908 um2
+T3  ihp   c772718 8    cts       -1.12 ns -565 ns   +0.10 ns n/a      n/a n/a
+T4  ihp   c772718 8    cts       -1.28 ns -481 ns   +0.09 ns n/a      n/a n/a
+T5  ihp   c772718 8    grt       -1.21 ns -1,129 ns +0.10 ns 0        n/a n/a
+R4  ihp   c48994b 8    grt       -1.04 ns -1,098 ns +0.10 ns 0        n/a n/a
+R4  asap7 c48994b 8    sign-off  +6.0 ps  0         +8.0 ps  0        no  5,908 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -56,4 +61,6 @@ Record                       Subject
 ``r3_closure.rst``           parasitics against sign-off, IHP synthesis and
                              repair, ASAP7 table arrays, clock trim, IHP
                              sign-off
+``r4_release.rst``           release build from a clean checkout, IHP
+                             buffering and density trials
 ============================ ================================================

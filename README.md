@@ -10,23 +10,25 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: `ortalis_asap7` SIGNOFF PASS; `ortalis_ihp` not signed off.**
-The RTL is frozen (section 9 of the specification). ASAP7's final database
-of run R3 (flow of commit 0688a3b, level and segment tables placed as
-arrays, clock trim) passed a whole `signoff run` with SIGNOFF PASS: setup
-+6.0 ps and hold +8.0 ps at sign-off, routing, DRC and LVS clean, and the
-project's own checks pass. That run was made stage by stage in the working
-checkout; one `make signoff` from a clean checkout has not been run yet.
-The latest whole `signoff run` of IHP (run R3, flow of commit ca1dd40)
-passes every layout check, DRC and LVS among them, meets hold by 0.097 ns
-and the fanout and capacitance limits, and misses setup by 1.81 ns at the
-slow corner, seven slew limits, two clock-pin slews and the die-area goal;
-the outline and the trim cell have been changed in the flow since and are
-not yet signed off. `signoff/pending` lists every open IHP
-item with its figure and cause.
+The RTL is frozen (section 9 of the specification). `make signoff` from a
+clean checkout with an empty `build/` (run R4, commit c48994b) gave
+SIGNOFF PASS on `ortalis_asap7`: 27 checks, among them the comparison with
+the specification's locked limits, setup +6.0 ps and hold +8.0 ps at
+sign-off, routing, DRC and LVS clean, and the project's own checks pass.
+Its database equals that of run R3 in every figure. The IHP build of run R4 on the
+frozen outline did not finish: its detailed route stopped converging at
+316 violations over the segment table and was stopped. The latest whole
+`signoff run` of IHP is therefore run R3's (flow of commit ca1dd40, outline
+before the freeze). It passes every layout check, DRC and LVS among them,
+meets hold by 0.097 ns and the fanout and capacitance limits, and misses
+setup by 1.81 ns at the slow corner, seven slew limits, two clock-pin
+slews and the die-area goal.
+`signoff/pending` lists every open IHP item with its figure and cause.
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
 
-The picture shows the signed-off ASAP7 block of run R3, west at the left,
+The picture shows the signed-off ASAP7 block of run R3 (run R4 rebuilt it
+with equal figures), west at the left,
 M2 to M7 with the M8 and M9 straps. `doc/images/ortalis_asap7_placed.png`
 shows its placement with a legend of the units (the level and segment
 tables as arrays at the west edge, the predictor's tap bands in the middle,
@@ -43,10 +45,10 @@ database with extracted parasitics.
 
 | Target | ASAP7 | Measured | IHP | Measured | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | +6.0 ps | 5.464 ns | -1.81 ns, 1,441 endpoints | R3, 0688a3b (ASAP7), ca1dd40 (IHP) |
-| Hold, every corner | met | +8.0 ps | met | +0.097 ns | R3 |
-| Clock skew, slow corner | 44 ps | 31 ps (typical 26, fast 23) | 0.273 ns | 0.266 ns | R3, own clock report |
-| Clock insertion, slow corner | 355 ps | 273 ps | 2.185 ns | 2.058 ns | R3, own clock report |
+| Core clock, slow corner | 888.8 ps | +6.0 ps | 5.464 ns | -1.81 ns, 1,441 endpoints | R4, c48994b (ASAP7); R3, ca1dd40 (IHP) |
+| Hold, every corner | met | +8.0 ps | met | +0.097 ns | R4 (ASAP7), R3 (IHP) |
+| Clock skew, slow corner | 44 ps | 31 ps (typical 26, fast 23) | 0.273 ns | 0.266 ns | R4 (ASAP7), R3 (IHP), own clock report |
+| Clock insertion, slow corner | 355 ps | 273 ps | 2.185 ns | 2.058 ns | R4 (ASAP7), R3 (IHP), own clock report |
 | Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | R2, bench |
 | Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | R2, bench |
 | Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3, aca6748 |
@@ -57,10 +59,10 @@ database with extracted parasitics.
 | Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | R2 |
 | Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R2 |
 | Global route overflow | none | 0 | none | 0 | R1 |
-| Detailed routing | no violation | none (ten passes, ECO six) | no violation | none | R3 |
-| DRC, LVS | clean | pass | clean | pass | R3 |
+| Detailed routing | no violation | none (ten passes, ECO six) | no violation | none | R4 (ASAP7), R3 (IHP) |
+| DRC, LVS | clean | pass | clean | pass | R4 (ASAP7), R3 (IHP) |
 | IR drop | 2% | pass | 3% | pass | R2 |
-| Power | | 16.6 mW | | 73.1 mW | R3 |
+| Power | | 16.6 mW | | 73.1 mW | R4 (ASAP7), R3 (IHP) |
 | RTL coverage | 90% lines and branches | 99.8%, 99.5% | 90% lines and branches | 99.4%, 99.1% | CI, b3d2543 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | R2 |
 
@@ -86,8 +88,11 @@ after the tree is built, hold has a written margin, and the ASAP7 tables are
 placed as arrays, which let the router finish (run record R3).
 
 Open, each listed in `signoff/pending`: IHP setup (1.81 ns), slew on its
-enable nets, and the sign-off of its latest flow changes. One `make
-signoff` from a clean checkout remains to be run for both levels.
+enable nets, clock-pin slew and die area. The flow's attempts at the setup
+misses are spent (run records R3 and R4), and the next step is in the RTL
+(registered write strobes per segment entry, a register stage ahead of the
+table's write-back, the table's read staged by group). The IHP detailed
+route on the frozen outline must first be made to converge (run record R4).
 
 ## Tools
 
