@@ -164,10 +164,15 @@ The detailed router (6 threads) did not converge. Its passes left 37,345,
 are shorts and 97 spacing violations, 270 of them on Metal2 within x 100 to
 400 um and y 600 to 800 um, over the segment table. The run was stopped
 after 3 h 14 min, so run R4 has no IHP final database and no IHP sign-off.
-Besides the outline, this build differs from run R3 in the trim cell
-(``sg13g2_buf_16`` for ``buf_8``) and in the antenna repair, which now
-inserts no jumpers or diodes before the router; which of them crowds
-Metal2 over the table was not found.
+On the global-routed database the cells in that window fill 97.3% of its
+area (3,553 cells, 24 of them trim buffers), against 96.1% in run R3,
+which routed. The window lies in the west fence, where the table's flops,
+multiplexers and repair buffers are packed far above the placement target
+of 0.78. Besides the outline, this build differs from run R3 in the trim
+cell (``sg13g2_buf_16`` for ``buf_8``) and in the antenna repair, which now
+inserts no jumpers or diodes before the router. Room over the table
+(padding or a partial blockage in that window) is the first change to try;
+it was not run.
 
 5 Not run or still open
 =======================
@@ -187,5 +192,5 @@ Metal2 over the table was not found.
   stage between the write-back adders and the table (a schedule change
   that needs the plan's review), and the table's read staged per group of
   entries. None of these was started.
-* The IHP route of section 4 needs the cause of the Metal2 crowding over
-  the segment table found before it is run again.
+* The IHP route of section 4 needs room over the segment table (97.3% of
+  the window filled) before it is run again.

@@ -92,7 +92,8 @@ enable nets, clock-pin slew and die area. The flow's attempts at the setup
 misses are spent (run records R3 and R4), and the next step is in the RTL
 (registered write strobes per segment entry, a register stage ahead of the
 table's write-back, the table's read staged by group). The IHP detailed
-route on the frozen outline must first be made to converge (run record R4).
+route on the frozen outline must first be made to converge: the cells over
+the segment table fill 97.3% of their window (run record R4).
 
 ## Tools
 
