@@ -311,6 +311,8 @@ VIEW_GDS      ?= $(FINAL)/6_final.gds
 VIEW_STAGE    ?= final
 VIEWS          = $(BUILD)/views
 VIEW_CORNERS   = slow fast typ
+VIEW_MODES     = func shift
+VIEW_EDGES     = west east north south
 VIEW_OPENROAD  = openroad -no_init -no_splash -threads 4 -exit
 
 # Platform variable that lists each corner's libraries
@@ -325,11 +327,12 @@ orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 view_libs  = $(call orfs_value,$(VIEW_LIBS_$(KIT)_$(1)))
 
 VIEW_ENV   = KIT=$(KIT) VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_STAGE=$(VIEW_STAGE) \
-             SIGNOFF_MODE=func SDC=constraints/ortalis_$(KIT).sdc \
+             SDC=constraints/ortalis_$(KIT).sdc \
              PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_$(KIT))
-VIEW_FILES = ortalis_cal.lef ortalis_cal.v ortalis_cal.sdc \
+VIEW_FILES = ortalis_cal.lef ortalis_cal.v \
+             $(VIEW_MODES:%=ortalis_cal_%.sdc) \
              $(VIEW_CORNERS:%=ortalis_cal_%.lib) \
-             $(foreach edge,west east north south,ortalis_cal_pins_$(edge).csv) \
+             $(VIEW_EDGES:%=ortalis_cal_pins_%.csv) \
              $(if $(filter final,$(VIEW_STAGE)),ortalis_cal.gds $(VIEW_CORNERS:%=ortalis_cal_%.spef))
 
 .PHONY: views views-check
@@ -340,22 +343,28 @@ views:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j2 view-slow view-fast && \
 	$(MAKE) --no-print-directory view-typ && \
-	{ $(VIEW_ENV) CORNERS="$(VIEW_CORNERS)" \
-	    $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(call view_libs,$(corner))") \
-	    $(VIEW_OPENROAD) scripts/write_views.tcl > $(LOGS)/views.log 2>&1 || \
-	    { echo "views: failed, see $(LOGS)/views.log"; exit 1; }; } && \
-	grep "^views:" $(LOGS)/views.log && \
+	$(MAKE) --no-print-directory -j2 $(VIEW_MODES:%=view-mode-%) && \
 	if [ "$(VIEW_STAGE)" = final ]; then cp $(VIEW_GDS) $(VIEWS)/ortalis_cal.gds; \
 	else echo "views: stage place, no SPEF and no GDS written, Liberty rests on placement estimates"; fi && \
 	echo "$(KIT) views $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
 	@$(MAKE) --no-print-directory views-check
+	@[ "$(VIEW_STAGE)" != final ] || python3 scripts/port_timing.py $(KIT) $(VIEWS)
 
-# One session for each corner
+# One session for each corner, with the Liberty of mode func
 view-%:
-	@$(VIEW_ENV) CORNER=$* LIB_FILES="$(call view_libs,$*)" RCX_RULES=$(call orfs_value,RCX_RULES) \
+	@$(VIEW_ENV) SIGNOFF_MODE=func CORNER=$* LIB_FILES="$(call view_libs,$*)" RCX_RULES=$(call orfs_value,RCX_RULES) \
 	    $(VIEW_OPENROAD) scripts/write_corner_views.tcl > $(LOGS)/views_$*.log 2>&1 || \
 	    { echo "views: $* failed, see $(LOGS)/views_$*.log"; exit 1; }
 	@grep "^views:" $(LOGS)/views_$*.log || echo "views: $* written"
+
+# One session for each mode, on the SPEF of every corner. The session of mode
+# func also writes the abstract, the netlist and the pin order.
+view-mode-%:
+	@$(VIEW_ENV) SIGNOFF_MODE=$* CORNERS="$(VIEW_CORNERS)" \
+	    $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(call view_libs,$(corner))") \
+	    $(VIEW_OPENROAD) scripts/write_views.tcl > $(LOGS)/views_$*.log 2>&1 || \
+	    { echo "views: mode $* failed, see $(LOGS)/views_$*.log"; exit 1; }
+	@grep "^views:" $(LOGS)/views_$*.log
 
 views-check:
 	@missing=0; \

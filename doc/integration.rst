@@ -1,28 +1,86 @@
 .. ------------------------------------------------------------------
-.. integration.rst  Hand-off views and connection of the macro
+.. integration.rst  Datasheet of the hard macro for chip integration
 .. ------------------------------------------------------------------
 
 =================================
-Ortalis-CAL Integration Notes
+Ortalis-CAL Integration Datasheet
 =================================
 
 1 Design
 ========
 
-Ortalis-CAL is delivered as one flat hard macro per kit, with the cell name
-``ortalis_cal`` on both. It holds only standard cells and has no macro
-inside. The ports and their behaviour are those of the interface
-specification (``doc/interface.rst``), and the port budgets are those of the
-committed constraints, ``constraints/ortalis_asap7.sdc`` and
+Ortalis-CAL is the skip-and-fill background calibrator of a two-step
+subranging ADC. It takes the raw coarse and fine codes of the ADC backend on
+its west edge, drives the reference strobe back to the ADC on the same edge,
+and delivers one calibrated or filled 14-bit sample per core cycle to the
+channelizer on its east edge, 12 core cycles after the sample entered. A
+16-bit valid/ready configuration stream on the fabric clock enters and
+leaves on the north edge.
+
+The block is delivered as one flat hard macro per kit, with the cell name
+``ortalis_cal`` on both. It holds only standard cells. The ports and their
+cycle behaviour are those of the interface specification
+(``doc/interface.rst``), and the port budgets are those of the committed
+constraints, ``constraints/ortalis_asap7.sdc`` and
 ``constraints/ortalis_ihp.sdc``.
 
-2 Views
+The status of the two levels is given below. Every figure in this datasheet
+names the run that produced it (``runs/runs.rst``).
+
+=============== ============ ====================================================
+Level           Kit          Status
+=============== ============ ====================================================
+ortalis_asap7   ASAP7        SIGNOFF PASS, run R4 (commit c48994b)
+ortalis_ihp     IHP SG13G2   not signed off, and its only final database is
+                             run R3's, on the outline before the freeze
+=============== ============ ====================================================
+
+The IHP figures of this datasheet come from run R3 and stand until the
+release run replaces them. The open IHP items are listed with their figures
+in ``signoff/pending``. The IHP macro on the frozen outline has not been
+routed, so its views, clock, power and supply figures do not exist yet.
+
+2 Outline and orientation
+=========================
+
+The outline is a 1.6:1 rectangle with its long side from west to east,
+along the data path from the ADC backend to the channelizer. The outlines
+are given below.
+
+======= ======================== ============= ================================
+Kit     Die (width x height)     Die area      Source
+======= ======================== ============= ================================
+ASAP7   123.758 x 77.349 um      9,572.6 um2   final database, run R4
+IHP     1,413.834 x 883.646 um   1.2493 mm2    frozen outline, not yet routed
+IHP     1,419.350 x 887.095 um   1.2591 mm2    final database, run R3
+======= ======================== ============= ================================
+
+The ADC backend must face the west edge and the channelizer the east edge.
+The placements that keep them there are listed below. Every figure of this
+datasheet was measured in R0.
+
+=========== ============ ============ ===============================================
+Orientation West, east   North, south Effect
+=========== ============ ============ ===============================================
+R0          kept         kept         as drawn
+MX          kept         swapped      ``cfg_*`` and ``fab_clk`` face south,
+                                      ``core_clk`` faces north, and the west and
+                                      east pin orders run from north to south
+MY          swapped      kept         ADC pins on the east, channelizer on the west
+R180        swapped      swapped      ADC pins on the east, channelizer on the west
+=========== ============ ============ ===============================================
+
+Only R0 and MX are usable. The abstract declares no ``SYMMETRY``, so a tool
+that honours it places the macro in R0 alone, and an MX placement must be
+allowed in the parent's own setup.
+
+3 Views
 =======
 
 ``make views KIT=asap7`` (or ``KIT=ihp``) reads the final database
 ``6_final.odb`` of the kit's results folder and writes the views to
-``build/asap7/views/`` (or ``build/ihp/views/``). ``VIEW_ODB`` names another
-database. The files are listed below.
+``build/asap7/views/`` (or ``build/ihp/views/``). ``VIEW_ODB`` and
+``VIEW_GDS`` name another database and its GDS. The views are listed below.
 
 ================================ =================================================
 File                             Content
@@ -30,23 +88,44 @@ File                             Content
 ``ortalis_cal.lef``              abstract with outline, pins and obstructions
 ``ortalis_cal.gds``              layout, a copy of ``6_final.gds``
 ``ortalis_cal.v``                gate netlist without supply pins
-``ortalis_cal.sdc``              constraints of mode ``func`` after the clock tree
-``ortalis_cal_CORNER.lib``       timing model, one for each corner of section 3
-``ortalis_cal_CORNER.spef``      parasitics, one for each corner of section 3
+``ortalis_cal_func.sdc``         constraints of mode ``func``, as read after the
+                                 clock tree
+``ortalis_cal_shift.sdc``        constraints of mode ``shift``, as read after the
+                                 clock tree
+``ortalis_cal_CORNER.lib``       timing model of mode ``func``, one for each
+                                 corner of section 3.1
+``ortalis_cal_CORNER.spef``      parasitics, one for each corner of section 3.1
 ``ortalis_cal_pins_EDGE.csv``    pin order of the west, east, north and south edge
 ================================ =================================================
 
 The abstract blocks every layer that the block uses over the whole outline.
-The rows are filled densely, so the parent routes around the macro
-and reaches it only at its pins. The netlist leaves out the cells without a
-signal pin (taps, fillers and decaps). The SDC is the committed one as read
-in mode ``func`` with the clock tree built, so that every port delay carries
-the ``-reference_pin`` of the register nearest the mean clock arrival.
-``make views-check`` repeats the final check of ``make views``, which fails
-when a view is missing or empty.
+The rows are filled densely, so the parent routes around the macro and
+reaches it only at its pins. The netlist leaves out the cells without a
+signal pin (taps, fillers and decaps).
 
-3 Corners
-=========
+Each SDC is the committed one, read in its mode with the clock tree built,
+so every port delay carries the ``-reference_pin`` of the register nearest
+the mean clock arrival over the three corners. The two modes are read in
+separate sessions, because OpenSTA cannot clear a design's constraints. In
+``shift`` both clocks run at the shift frequency, ``scan_en`` and
+``test_mode`` are held at 1, and every port delay is 30% of its clock's
+period.
+
+``make views`` ends with ``make views-check``, which fails when a view is
+missing or empty, and for a final database with the port timing table of
+section 6.3, which fails when a margin is negative or a figure cannot be
+read.
+
+The pin-order files of both kits are committed in ``views/asap7/`` and
+``views/ihp/``. Sign-off compares them with the files that ``make views``
+has just built (``[[rebuilt]]`` in ``signoff/NAME.toml``), so a pin that
+moves fails the ``rebuilt`` check until the committed files are copied from
+``build/KIT/views/`` again. The IHP files come from run R3's final database,
+on the outline before the freeze, and will be regenerated from the release
+run. LEF, Liberty, netlist, SPEF and GDS are not committed.
+
+3.1 Corners
+-----------
 
 The corners and the libraries behind them are given in the following table.
 The ASAP7 models are built from the NLDM libraries of the three threshold
@@ -56,17 +135,27 @@ voltages that the flow uses (LVT, RVT and SLVT).
 Corner   ASAP7                        IHP SG13G2
 ======== ============================ ================================
 slow     SS, 0.63 V, 100 C            slow, 1.08 V, 125 C
-fast     FF, 0.77 V, 0 C              fast, 1.32 V, -40 C
 typ      TT, 0.70 V, 25 C             typ, 1.20 V, 25 C
+fast     FF, 0.77 V, 0 C              fast, 1.32 V, -40 C
 ======== ============================ ================================
 
-Sign-off times setup and hold at the slow and the fast corner. The
-extraction rules of each kit hold one process corner, so the SPEF files of
-the three corners come from the same nominal extraction, and the corners
-differ only in their cell libraries. Each model is written in an OpenROAD
-session of its own that has loaded only that corner's libraries, because a
-model written with several corners loaded can take another corner's
-clock-to-output times.
+The extraction rules of each kit hold one process corner, so the SPEF files
+of the three corners come from the same nominal extraction, and the corners
+differ only in their cell libraries. Sign-off reads the IHP slow and fast
+corners with its own RC corners (about 11% from nominal), so the IHP models
+are slightly optimistic at slow and pessimistic at fast against sign-off.
+Each model is written in an OpenROAD session of its own that has loaded only
+that corner's libraries, because a model written with several corners
+loaded can take another corner's clock-to-output times.
+
+3.2 Trial views of a placed database
+------------------------------------
+
+``make views VIEW_STAGE=place VIEW_ODB=...3_place.odb`` writes the views of
+a placed database. It writes no SPEF and no GDS, and says so in its output.
+Its models rest on placement estimates with ideal clocks, and its pin-order
+files say that they come from a placed database, so they never pass for the
+committed ones.
 
 4 Pins
 ======
@@ -74,104 +163,379 @@ clock-to-output times.
 4.1 Pin-order files
 -------------------
 
-Each pin-order file is a CSV file with the header ``pin,layer,x_um,y_um``
-and one row per pin, in order along its edge. West and east run from south
-to north, north and south from west to east. The position is the centre of
-the pin shape in micrometres from the lower left corner of the die. The
-files are written from the database by query, so they follow the placed
-pins.
+Each pin-order file begins with one comment line, starting with ``#``, that
+names the command which wrote it. A header ``pin,layer,x_um,y_um`` follows,
+and then one row per pin in order along its edge. West and east run from
+south to north, north and south from west to east. The position is the
+centre of the pin shape in micrometres from the lower left corner of the
+die. A reader must skip lines that begin with ``#`` (in Python, filter them
+out before ``csv.DictReader``). The files are written by query from the
+database, so they follow the placed pins.
 
-The edges in the placed databases (``3_place.odb`` of each kit) are given
-below.
+The edges of the final databases are given below.
 
-====== ===== ======== ========== =============================================
-Edge   Pins  ASAP7    IHP        Order
-====== ===== ======== ========== =============================================
-west   20    M4       Metal3     ``adc_skip``, ``adc_ref_sel[0:5]``,
-                                 ``adc_coarse[0:4]``, ``adc_fine[0:7]``
-east   16    M4       Metal3     ``cal_valid``, ``cal_fill``, ``cal_data[0:13]``
-north  38    M5       Metal2     ``cfg_*``, ``fab_clk``, ``fab_rst_n``,
-                                 in the order of the pin placer
-south  20    M5       Metal2     ``core_clk``, ``core_rst_n``, scan and test
-                                 pins, in the order of the pin placer
-====== ===== ======== ========== =============================================
+====== ===== ============ ============ =============================================
+Edge   Pins  ASAP7, R4    IHP, R3      Order
+====== ===== ============ ============ =============================================
+west   20    M4           Metal3       ``adc_skip``, ``adc_ref_sel[0:5]``,
+                                       ``adc_coarse[0:4]``, ``adc_fine[0:7]``
+east   16    M4           Metal3       ``cal_valid``, ``cal_fill``,
+                                       ``cal_data[0:13]``
+north  38    M5           Metal2       ``cfg_*``, ``fab_clk``, ``fab_rst_n``,
+                                       in the order of the pin placer
+south  20    M5           Metal2       ``core_clk``, ``core_rst_n``, scan and test
+                                       pins, in the order of the pin placer
+====== ===== ============ ============ =============================================
 
 The west and east pins are placed as one ordered group each, with indices
-rising from south to north. In those databases the pins of each group lie
-at a pitch of 0.096 um (ASAP7) or 0.84 um (IHP). The ADC pins start at
-y = 15.180 um (ASAP7) or 344.820 um (IHP), and the channelizer pins at
-17.676 um or 196.980 um. The files of the final database are the reference.
+rising from south to north. Their positions are given below.
+
+====== ========= ========================= =========================
+Kit    Pitch     West (ADC backend)        East (channelizer)
+====== ========= ========================= =========================
+ASAP7  0.096 um  y = 22.860 to 24.684 um   y = 19.980 to 21.420 um
+IHP    0.84 um   y = 482.580 to 498.540 um y = 183.540 to 196.140 um
+====== ========= ========================= =========================
 
 4.2 Supply pins
 ---------------
 
-The macro has one supply pin ``VDD`` and one ground pin ``VSS``. In the placed
-databases both are stripes of the block's top grid layer, which the parent
-grid must strap or via down to, as given below.
+The macro has one supply pin ``VDD`` and one ground pin ``VSS``. Both are
+straps of the block's top grid layer, which the parent grid must strap or via
+down to. They are listed below.
 
 ====== =========== ====================================================
-Kit    Layer       Stripes of VDD and VSS in ``3_place.odb``
+Kit    Layer       Straps of VDD and VSS in the final database
 ====== =========== ====================================================
-ASAP7  M9          vertical, 1.6 um wide, 22 of VDD and 23 of VSS
-IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each, at a 37.8 um pitch
+ASAP7  M9          vertical, 1.6 um wide, 22 of VDD and 23 of VSS (R4)
+IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each (R3)
 ====== =========== ====================================================
 
 The netlist has no supply pins, so the parent connects ``VDD`` and ``VSS``
 by its own global connection rules.
 
-5 Clocks and resets
-===================
+5 Clocks
+========
 
 ``core_clk`` enters on the south edge and ``fab_clk`` on the north edge. The
 two clocks are asynchronous, and every crossing is synchronized inside the
-block, so the parent needs no relation between them. Both clocks must run
-during either reset. The resets ``core_rst_n`` and ``fab_rst_n`` are
-asynchronous and active low, and each is synchronized inside the block for
-both assertion and release. The parent drives them from any source that
-meets the minimum lengths of section 5.3 of the interface specification. ``scan_en`` and
-``test_mode`` must be held at 0 in functional operation.
+block, so the parent needs no relation between them. Each clock pin is the
+root of the block's own tree.
 
-Each clock pin is the root of the block's own clock tree. The timing models
-give its insertion delay as the minimum and maximum clock tree path of the
-pin, so the parent balances its tree against those figures.
+The insertion delay and skew of each tree at the three corners are given
+below, from ``make clock-report`` on the final databases with extracted
+parasitics (for IHP with sign-off's capacitance factor at slow and fast).
+Each register's arrival is the midpoint of its early and late arrival under
+the SDC's 5% derates, with the SDC's driving cell at the clock pin. The mean
+is the figure to balance the parent's tree against. Insertion is the latest
+late arrival, and skew is the spread of the midpoints.
 
-6 Timing models
-===============
+===== ======== ======= ========= ========= ========== ========= ===
+Kit   Clock    Corner  Earliest  Mean      Insertion  Skew      Run
+===== ======== ======= ========= ========= ========== ========= ===
+ASAP7 core_clk slow    222 ps    238 ps    273 ps     31 ps     R4
+ASAP7 core_clk typical 159 ps    172 ps    198 ps     26 ps     R4
+ASAP7 core_clk fast    124 ps    136 ps    157 ps     23 ps     R4
+ASAP7 fab_clk  slow    83 ps     85 ps     94 ps      2 ps      R4
+ASAP7 fab_clk  typical 60 ps     61 ps     68 ps      2 ps      R4
+ASAP7 fab_clk  fast    47 ps     48 ps     53 ps      3 ps      R4
+IHP   core_clk slow    1.694 ns  1.779 ns  2.058 ns   0.266 ns  R3
+IHP   core_clk typical 1.049 ns  1.114 ns  1.291 ns   0.180 ns  R3
+IHP   core_clk fast    0.688 ns  0.733 ns  0.865 ns   0.136 ns  R3
+IHP   fab_clk  slow    0.649 ns  0.655 ns  0.693 ns   0.011 ns  R3
+IHP   fab_clk  typical 0.404 ns  0.408 ns  0.434 ns   0.009 ns  R3
+IHP   fab_clk  fast    0.260 ns  0.264 ns  0.283 ns   0.009 ns  R3
+===== ======== ======= ========= ========= ========== ========= ===
 
-The models describe the macro at its pins in mode ``func``, computed by
-``write_timing_model`` from the routed block with propagated clocks and the
-corner's SPEF. They contain the following arcs:
+The specification's targets are a skew of 44 ps and 125 ps (ASAP7) or
+0.273 ns and 1.0 ns (IHP) and an insertion of 355 ps (ASAP7) or 2.185 ns
+(IHP), all met.
+
+The timing models give each clock pin's shortest and longest path to a
+register (``min_clock_tree_path`` and ``max_clock_tree_path``, section 6.3).
+The models are written without derates and without a driving cell on the
+clock pins, so these paths are shorter than the figures above. The driving
+cell is left out because ``write_timing_model`` would add its delay to every
+arc, and the parent times its own clock driver into the clock pin.
+
+6 Port timing
+=============
+
+6.1 Budgets the block assumes
+-----------------------------
+
+Every input is captured by a register with no logic ahead of it, except
+``cfg_out_ready``, and every output is driven straight from a register. The
+SDC counts every port delay from the mean clock arrival at the block's
+registers, so the parent's registers on these paths must be balanced to that
+mean (section 5). The budgets of mode ``func`` are listed below. An input
+delay is the time after the clock edge at which the parent delivers data,
+and an output delay the time that the parent needs after the data leaves
+the pin.
+
+====================================================== ======== ========== ==========
+Ports                                                  Clock    ASAP7      IHP
+====================================================== ======== ========== ==========
+``adc_coarse``, ``adc_fine`` (input)                   core_clk 355 ps     2.2 ns
+``adc_skip``, ``adc_ref_sel`` (output)                 core_clk 400 ps     2.45 ns
+``cal_data``, ``cal_fill``, ``cal_valid`` (output)     core_clk 445 ps     2.7 ns
+``cfg_in_*``, ``cfg_out_ready`` (input)                fab_clk  1,250 ps   10 ns
+``cfg_out_*``, ``cfg_in_ready`` (output)               fab_clk  1,250 ps   10 ns
+``scan_in[0:6]``, ``scan_out[0:6]``                    core_clk 266.6 ps   1.639 ns
+``scan_in[7]``, ``scan_out[7]``                        fab_clk  750 ps     6.0 ns
+====================================================== ======== ========== ==========
+
+Every port's minimum delay is 0. The clock periods are 888.8 ps and 2.5 ns
+(ASAP7) or 5.464 ns and 20 ns (IHP), with a setup uncertainty of 27 ps or
+0.165 ns and a hold uncertainty of 8 ps or 0.050 ns, and 5% derates early
+and late. Every input is driven by ``BUFx2_ASAP7_75t_R`` or
+``sg13g2_buf_2``, and every output drives 4 fF or 15 fF.
+
+In mode ``shift`` both clocks run at 10 ns (ASAP7) or 40 ns (IHP), and
+every port delay is 30% of the period. The resets are bounded to one period
+of the capturing clock with ``set_max_delay -ignore_clock_latency`` and have
+no hold check, because each reset is synchronized inside the block.
+``scan_en`` and ``test_mode`` are static.
+
+6.2 Timing the block guarantees
+-------------------------------
+
+The timing models describe the macro at its pins in mode ``func``. They are
+computed by ``write_timing_model`` from the routed block with propagated
+clocks and the corner's SPEF, and contain these arcs:
 
 * setup and hold of every data input against its clock,
 * clock-to-output delay and output transition of every output, as tables
   over the load,
 * setup of ``core_rst_n`` and ``fab_rst_n``, from the bounds of their
-  synchronizer paths, with no hold, which the SDC declares false,
-* the clock tree insertion delay of each clock pin, and the capacitance and
-  limits of every pin.
+  synchronizer paths, with no hold,
+* the shortest and longest clock tree path of each clock pin, and the
+  capacitance of every pin.
 
-There is no path from an input to an output that does not pass a register,
-so the models have no combinational arc. They do not contain the block's
-internal paths, the crossings between the clocks, the timing of mode
-``shift`` (``scan_in`` and ``scan_out`` have arcs at the functional clocks
-only), or the port budgets of the SDC, which remain the parent's to meet.
+No path runs from an input to an output without a register, so the models
+have no combinational arc. They contain neither the block's internal paths,
+the crossings between the clocks, the timing of mode ``shift`` (the scan
+ports have arcs at the functional clocks only), the uncertainty nor the
+derates, which the parent applies in its own analysis.
 
-The committed SDC gives every input, the clocks included, a driving cell.
-The models are written without a driving cell on the clock ports, because
-``write_timing_model`` would otherwise add that cell's delay to every arc.
-The parent therefore times its own clock driver into the clock pin.
+6.3 Models against budgets
+--------------------------
 
-7 Trial views of a placed database
-==================================
+The table below sets each model's port arcs against the SDC's budgets, per
+kit, corner and interface. It was made by ``python3 scripts/port_timing.py
+asap7 build/asap7/views ihp build/ihp/views`` on the views of the final
+databases of runs R4 (ASAP7) and R3 (IHP). The ASAP7 models are equal to
+those that run R4's ``make signoff`` wrote.
 
-``make views VIEW_STAGE=place VIEW_ODB=...3_place.odb`` writes the views of a
-placed database while the routed one does not exist yet. It writes no SPEF
-and no GDS, and it says so in its output. Its models rest on placement
-estimates of the parasitics with ideal clocks, and the clock pins show the
-load of the unbuffered clock nets. Its SDC picks the reference pins from the
-same estimates.
+``Delay`` is the SDC's maximum port delay. For inputs the next two columns
+are the worst setup and hold of the interface's pins. For outputs they are
+the longest and shortest clock-to-output delay at the SDC's load.
+``Insertion`` is the model's shortest and longest clock tree path. Because
+the SDC counts from one register inside the tree and the model counts from
+the clock pin, each margin takes the end of the insertion range that is
+worse for it, and subtracts the SDC's uncertainty:
 
-On the placed databases of both kits the trial run wrote every other view.
-The final run, with extraction, SPEF, GDS and models on propagated clocks,
-has not yet been made on this design, and neither the abstract nor the
-models have yet been read into a parent design.
+* input setup margin = period - setup uncertainty - delay - longest path -
+  setup,
+* input hold margin = shortest path + minimum delay - hold uncertainty -
+  hold,
+* output setup margin = period - setup uncertainty + shortest path - delay -
+  longest clock-to-output,
+* output hold margin = shortest clock-to-output - longest path + minimum
+  delay - hold uncertainty.
+
+ASAP7 times are in ps and IHP times in ns.
+
+===== ====== ============================= === ====== ============= ============ ============== ============ ===========
+Kit   Corner Ports                         Dir Delay  Setup, CQ max Hold, CQ min Insertion      Setup margin Hold margin
+===== ====== ============================= === ====== ============= ============ ============== ============ ===========
+asap7 slow   adc_coarse, adc_fine          in  355.0  0.5           91.8         178.7 to 222.4 +283.9       +78.9
+asap7 slow   adc_skip, adc_ref_sel         out 400.0  459.7         406.1        178.7 to 222.4 +180.8       +175.7
+asap7 slow   cal_data, cal_fill, cal_valid out 445.0  370.6         322.7        178.7 to 222.4 +224.9       +92.3
+asap7 slow   cfg_in_*, cfg_out_ready       in  1250.0 229.4         -29.9        61.6 to 69.3   +924.3       +83.5
+asap7 slow   cfg_out_*, cfg_in_ready       out 1250.0 240.1         193.4        61.6 to 69.3   +1044.6      +116.2
+asap7 typ    adc_coarse, adc_fine          in  355.0  -16.0         76.9         132.7 to 165.1 +357.7       +47.8
+asap7 typ    adc_skip, adc_ref_sel         out 400.0  322.4         293.4        132.7 to 165.1 +272.1       +120.3
+asap7 typ    cal_data, cal_fill, cal_valid out 445.0  265.6         234.9        132.7 to 165.1 +283.9       +61.8
+asap7 typ    cfg_in_*, cfg_out_ready       in  1250.0 158.2         -13.1        46.3 to 52.1   +1012.7      +51.4
+asap7 typ    cfg_out_*, cfg_in_ready       out 1250.0 170.3         137.7        46.3 to 52.1   +1099.0      +77.6
+asap7 fast   adc_coarse, adc_fine          in  355.0  -25.1         70.2         106.7 to 134.3 +397.5       +28.5
+asap7 fast   adc_skip, adc_ref_sel         out 400.0  246.1         226.5        106.7 to 134.3 +322.4       +84.2
+asap7 fast   cal_data, cal_fill, cal_valid out 445.0  205.7         183.8        106.7 to 134.3 +317.9       +41.5
+asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 122.2         -1.6         37.7 to 42.7   +1058.0      +31.3
+asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 131.9         104.9        37.7 to 42.7   +1128.8      +54.2
+ihp   slow   adc_coarse, adc_fine          in  2.200  0.191         0.557        1.157 to 1.413 +1.494       +0.551
+ihp   slow   adc_skip, adc_ref_sel         out 2.450  2.622         2.237        1.157 to 1.413 +1.384       +0.774
+ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.761         1.658        1.157 to 1.413 +1.995       +0.194
+ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.739         -0.284       0.404 to 0.414 +7.682       +0.638
+ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.189         1.008        0.404 to 0.414 +9.049       +0.544
+ihp   typ    adc_coarse, adc_fine          in  2.200  0.069         0.395        0.758 to 0.945 +2.085       +0.313
+ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.689         1.429        0.758 to 0.945 +1.918       +0.435
+ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.146         1.077        0.758 to 0.945 +2.211       +0.083
+ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 1.070         -0.173       0.264 to 0.273 +8.493       +0.387
+ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.754         0.644        0.264 to 0.273 +9.345       +0.321
+ihp   fast   adc_coarse, adc_fine          in  2.200  0.013         0.307        0.537 to 0.687 +2.399       +0.180
+ihp   fast   adc_skip, adc_ref_sel         out 2.450  1.147         0.985        0.537 to 0.687 +2.239       +0.248
+ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.801         0.755        0.537 to 0.687 +2.335       +0.018
+ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.692         -0.099       0.184 to 0.193 +8.950       +0.233
+ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.506         0.435        0.184 to 0.193 +9.513       +0.192
+===== ====== ============================= === ====== ============= ============ ============== ============ ===========
+
+Every margin is positive, so a parent that meets the SDC's budgets meets the
+models too. The margins leave out the 5% derates that the parent will apply
+to the models' arcs. The smallest margins are the hold margins of the
+channelizer outputs at the fast corner, 41.5 ps (ASAP7) and 0.018 ns (IHP),
+where the reference register is taken at the latest end of the tree. The
+IHP rows rest on the outline before the freeze and will change with the
+release run.
+
+7 Resets
+========
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each is
+synchronized inside the block, for assertion and release, to every clock
+that it reaches, so the parent may drive them from any source. The minimum
+lengths are given below, in cycles of each clock (interface specification,
+section 5.3). Both clocks must run during either reset.
+
+========== ================ ===============
+Reset      core_clk cycles  fab_clk cycles
+========== ================ ===============
+core_rst_n 4                4
+fab_rst_n  4                4
+========== ================ ===============
+
+At power-up both resets are asserted together and held for the lengths
+above with both clocks running. They may be released in either order,
+since a reset of one domain alone is allowed at any time (interface
+specification, sections 5.1 and 5.2). ``cfg_in_ready`` stays low while
+either reset is in effect and rises no earlier than the fourth ``fab_clk``
+edge after both pins are sampled high. Let R be the third ``core_clk`` edge at which
+``core_rst_n`` is sampled high. The samples captured at edges R + 1 to
+R + 16 are invalid, so ``cal_valid`` first rises with the sample captured at
+edge R + 17, launched at edge R + 28. While ``cal_valid`` is low,
+``cal_data`` and ``cal_fill`` are 0.
+
+A core reset alone clears every table and coefficient and the strobe in
+flight, and the fabric side keeps a response that is being sent. A fabric
+reset alone drops a partly received request and a partly sent response, and
+the sample path runs on undisturbed.
+``scan_en`` and ``test_mode`` must be held at 0 in functional operation.
+With ``test_mode`` high the synchronizers are bypassed and the reset pins
+act directly as synchronous resets.
+
+8 Configuration bring-up
+========================
+
+After a core reset every enable is 0, so the block passes the corrected
+samples with the nominal segment terms (offset 0, gain 2.0), issues no
+strobe and does not adapt. The registers are written through request
+packets on ``cfg_in_*``, each answered by one response of four words on
+``cfg_out_*`` (interface specification, section 4). A write is a header
+(bits 15:14 = 1, a tag in bits 13:10, the word address in bits 8:0)
+followed by data bits 31:16 and 15:0. The block takes one request at a time.
+
+The bring-up order is given below. The step that matters most is the start
+predictor. In the model at ten taps, adaptation from zero coefficients
+reached only 17.7 dB (5 to 204 MHz) and 14.7 dB (5 to 42 MHz) of prediction
+gain after five million samples, against 19.1 dB and 15.2 dB from the
+bounded least-squares predictor (block specification, section 6).
+
+==== ================ ===============================================================
+Step Addresses        Content
+==== ================ ===============================================================
+1    0x080 to 0x0BF   reference level L[r] of each reference that the ADC converts,
+                      in output LSBs with 4 fraction bits
+2    0x0C0 to 0x0FF   reference sequence, and its length N at 0x102
+3    0x101, 0x103     skip period P (64 to 1,024) and the ADC's return delay D (1 to 16)
+4    0x040 to 0x047   start predictor c_1 to c_8, the band's least-squares predictor
+                      held to plus or minus 2, in Q2.16
+5    0x000 to 0x03F   segment offsets and gains, where a foreground calibration
+                      gives better values than the nominal ones
+6    0x104 to 0x106   step shifts s, so and sg, where the reset values (8, 4, 8)
+                      do not suit the product
+7    0x100            enables: calibration (bit 0), adaptation (bit 1), estimation
+                      (bit 2), last
+==== ================ ===============================================================
+
+The start predictors below are those on which the model's adaptation
+settled for the two bands of the specification, on band-limited Gaussian
+noise of 1,200 LSB rms, with a fill error of 147.3 and 228.9 LSB rms
+(``make -f tb/Makefile fill-error`` at commit 4a61e98, as in section 6 of
+the block specification). A product whose signal differs computes its own from the
+band's autocorrelation. A value of 2.000 stands for the largest code,
+131,071, because +2 lies outside Q2.16.
+
+=============== ======= ======= ======= ======= ======= ======= ======= =======
+Band            c_1     c_2     c_3     c_4     c_5     c_6     c_7     c_8
+=============== ======= ======= ======= ======= ======= ======= ======= =======
+5 to 204 MHz    2.000   -1.023  -1.425  2.000   0.134   -2.000  1.661   -0.496
+5 to 42 MHz     2.000   -2.000  0.333   1.473   -2.000  1.094   -0.182  -0.140
+=============== ======= ======= ======= ======= ======= ======= ======= =======
+
+The design has eight taps, so a write to 0x048 to 0x04B is refused with the
+error flag. Writes that change a value while calibration runs are allowed at
+any time, and their interaction with the sample path is given in section 4.5
+of the interface specification. The status word at 0x107 counts the
+estimator's write-backs and shows a strobe in flight, which lets software
+confirm that calibration runs.
+
+9 Power and supply
+==================
+
+9.1 Power
+---------
+
+The power per instance is that of the workload run of the testbench
+(``test=workload``, seed 1), simulated on the final netlist with its
+parasitics at the typical corner in mode ``func``, at the periods of that
+mode.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The figures are given below. The ASAP7 SoC carries four instances,
+66.3 mW in all.
+
+====== ========= ============ ============ =========== ========= ======= ===
+Kit    Total     Internal     Switching    Leakage     Clock     Supply  Run
+====== ========= ============ ============ =========== ========= ======= ===
+ASAP7  16.57 mW  10.25 mW     6.28 mW      0.039 mW    3.00 mW   23.7 mA R4
+IHP    73.1 mW                                                   60.9 mA R3
+====== ========= ============ ============ =========== ========= ======= ===
+
+The supply current is the total power at the typical supply (0.70 V or
+1.20 V). The clock figure is the share of the clock network within the
+total. The IHP figure is that of the outline before the freeze, and will be
+replaced by the release run.
+
+9.2 Static IR drop
+------------------
+
+The specification limits the static drop to 2% (ASAP7) or 3% (IHP) of the
+supply on each rail, measured at the cells. Sign-off measures the block's own
+drop at the workload's power with ideal supplies on the block's supply pins.
+The drops of the block and of the chip's grid add, so the chip's grid must
+keep its own drop at the block's straps within the remainder, as given
+below.
+
+====== ===== ========== ================= ========================= ===
+Kit    Rail  Limit      Block's own drop  Left for the chip's grid  Run
+====== ===== ========== ================= ========================= ===
+ASAP7  VDD   2%, 14 mV  0.42%, 2.96 mV    1.58%, 11.0 mV            R4
+ASAP7  VSS   2%, 14 mV  0.27%, 1.90 mV    1.73%, 12.1 mV            R4
+IHP    VDD   3%, 36 mV  0.16%, 1.87 mV    2.84%, 34.1 mV            R3
+IHP    VSS   3%, 36 mV  0.14%, 1.69 mV    2.86%, 34.3 mV            R3
+====== ===== ========== ================= ========================= ===
+
+The percentages are of the typical supply. The chip's figure must hold with
+all four ASAP7 instances drawing their workload current at once, at every
+strap of the block. The IHP drop is that of the outline before the freeze,
+and the frozen outline has not been measured.
+
+10 Open items
+=============
+
+The following has not been run or does not exist yet:
+
+* the IHP macro on the frozen outline: its routed database, views, pin-order
+  files, clock, power and IR drop figures,
+* IHP sign-off, with its setup, slew and area items in ``signoff/pending``,
+* reading the abstract, the models and the SDC into a parent design.

@@ -47,3 +47,8 @@ reason = "the fabric holds the command while the request is high, and the core t
 scheme = "qualified"
 from   = ["u_access.read_data", "u_access.stamp"]
 reason = "the core holds the read data and stamp while the acknowledge is high, and the fabric takes them only after the synchronized acknowledge"
+
+# ---------------------------------------------------------------- views
+[[rebuilt]]
+committed = "views/ihp/ortalis_cal_pins_*.csv"
+built     = "build/ihp/views/ortalis_cal_pins_*.csv"
