@@ -8,6 +8,7 @@ logs=build/signoff_logs
 mkdir -p "$logs"
 cores=${NUM_CORES:-6}
 record=${RECORD:-}
+release=${RELEASE:-}
 levels=${LEVELS:-asap7 ihp}
 passed=0
 failed=0
@@ -63,7 +64,7 @@ result xcheck $?
 # The levels run one after the other: two mutation checks side by side once
 # failed to start a bench script ("Text file busy").
 for level in $levels; do
-    signoff run signoff/ortalis_$level.toml ${record:+--record} \
+    signoff run signoff/ortalis_$level.toml ${record:+--record} ${release:+--release} \
         --out build/signoff/ortalis_$level > "$logs/signoff_$level.txt" 2>&1
     status=$?
     grep -q "^SIGNOFF PASS" "$logs/signoff_$level.txt" || status=1
