@@ -60,7 +60,8 @@ PLACE_INPUTS  = $(STAMPS)/floorplan flow/common/place.mk flow/$(KIT)/place.mk sc
                 flow/common/place_slices.tcl scripts/place_slices.tcl flow/common/place_array.tcl \
                 flow/common/place_scan.tcl scripts/scan_stitch.tcl scripts/scan_cells.tcl \
                 flow/common/pins.tcl flow/common/place_ports.tcl flow/common/place_regions.tcl \
-                flow/common/place_repair.tcl flow/common/regions.tcl scripts/remove_chains.tcl
+                flow/common/place_repair.tcl flow/common/regions.tcl scripts/remove_chains.tcl \
+                $(wildcard flow/$(KIT)/place_*.tcl)
 CTS_INPUTS    = $(STAMPS)/place flow/common/cts.mk flow/$(KIT)/cts.mk constraints/ortalis_$(KIT).sdc \
                 flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/clock_split.tcl \
                 flow/common/clock_trim.tcl \

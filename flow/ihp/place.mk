@@ -9,3 +9,6 @@
 export HOLD_SLACK_MARGIN  = 0.10
 export SETUP_SLACK_MARGIN = 0.20
 export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
+# Cells are spread again after design repair, ahead of legalization
+export PRE_DETAIL_PLACE_TCL = flow/ihp/place_spread.tcl

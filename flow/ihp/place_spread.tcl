@@ -1,0 +1,16 @@
+# ==============================================================================
+# place_spread.tcl  --  spread placement after design repair
+# ==============================================================================
+
+# Design repair adds about a quarter of the segment table's cell area as
+# buffers, placed where the global placer left their nets, so the table's
+# bins rose to 95-105% while the corners of the west fence stayed empty, and
+# the detailed router did not converge there (run R4). The cells, buffers
+# included, are spread once more from where they stand, by wire length only,
+# to the placement density before they are legalized.
+source flow/common/place_regions.tcl
+
+global_placement -skip_initial_place -skip_io \
+    -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
