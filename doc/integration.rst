@@ -31,14 +31,14 @@ names the run that produced it (``runs/runs.rst``).
 Level           Kit          Status
 =============== ============ ====================================================
 ortalis_asap7   ASAP7        SIGNOFF PASS, run R4 (commit c48994b)
-ortalis_ihp     IHP SG13G2   not signed off, and its only final database is
-                             run R3's, on the outline before the freeze
+ortalis_ihp     IHP SG13G2   not signed off: setup -0.94 ns at the slow
+                             corner, every other check passes (run R5)
 =============== ============ ====================================================
 
-The IHP figures of this datasheet come from run R3 and stand until the
-release run replaces them. The open IHP items are listed with their figures
-in ``signoff/pending``. The IHP macro on the frozen outline has not been
-routed, so its views, clock, power and supply figures do not exist yet.
+The IHP macro misses setup at the slow corner by 0.94 ns on 1,379
+internal endpoints, so it does not run at 183 MHz at that corner. Its port
+timing, clocks, power and supply figures are those of the same final
+database. The open item is listed with its figure in ``signoff/pending``.
 
 2 Outline and orientation
 =========================
@@ -51,8 +51,7 @@ are given below.
 Kit     Die (width x height)     Die area      Source
 ======= ======================== ============= ================================
 ASAP7   123.758 x 77.349 um      9,572.6 um2   final database, run R4
-IHP     1,413.834 x 883.646 um   1.2493 mm2    frozen outline, not yet routed
-IHP     1,419.350 x 887.095 um   1.2591 mm2    final database, run R3
+IHP     1,413.834 x 883.646 um   1.2493 mm2    final database, run R5
 ======= ======================== ============= ================================
 
 The ADC backend must face the west edge and the channelizer the east edge.
@@ -120,9 +119,9 @@ The pin-order files of both kits are committed in ``views/asap7/`` and
 ``views/ihp/``. Sign-off compares them with the files that ``make views``
 has just built (``[[rebuilt]]`` in ``signoff/NAME.toml``), so a pin that
 moves fails the ``rebuilt`` check until the committed files are copied from
-``build/KIT/views/`` again. The IHP files come from run R3's final database,
-on the outline before the freeze, and will be regenerated from the release
-run. LEF, Liberty, netlist, SPEF and GDS are not committed.
+``build/KIT/views/`` again. The files come from the final databases of runs
+R4 (ASAP7) and R5 (IHP). LEF, Liberty, netlist, SPEF and GDS are not
+committed.
 
 3.1 Corners
 -----------
@@ -175,7 +174,7 @@ database, so they follow the placed pins.
 The edges of the final databases are given below.
 
 ====== ===== ============ ============ =============================================
-Edge   Pins  ASAP7, R4    IHP, R3      Order
+Edge   Pins  ASAP7, R4    IHP, R5      Order
 ====== ===== ============ ============ =============================================
 west   20    M4           Metal3       ``adc_skip``, ``adc_ref_sel[0:5]``,
                                        ``adc_coarse[0:4]``, ``adc_fine[0:7]``
@@ -194,7 +193,7 @@ rising from south to north. Their positions are given below.
 Kit    Pitch     West (ADC backend)        East (channelizer)
 ====== ========= ========================= =========================
 ASAP7  0.096 um  y = 22.860 to 24.684 um   y = 19.980 to 21.420 um
-IHP    0.84 um   y = 482.580 to 498.540 um y = 183.540 to 196.140 um
+IHP    0.84 um   y = 344.820 to 360.780 um y = 196.980 to 209.580 um
 ====== ========= ========================= =========================
 
 4.2 Supply pins
@@ -208,7 +207,7 @@ down to. They are listed below.
 Kit    Layer       Straps of VDD and VSS in the final database
 ====== =========== ====================================================
 ASAP7  M9          vertical, 1.6 um wide, 22 of VDD and 23 of VSS (R4)
-IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each (R3)
+IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each (R5)
 ====== =========== ====================================================
 
 The netlist has no supply pins, so the parent connects ``VDD`` and ``VSS``
@@ -239,12 +238,12 @@ ASAP7 core_clk fast    124 ps    136 ps    157 ps     23 ps     R4
 ASAP7 fab_clk  slow    83 ps     85 ps     94 ps      2 ps      R4
 ASAP7 fab_clk  typical 60 ps     61 ps     68 ps      2 ps      R4
 ASAP7 fab_clk  fast    47 ps     48 ps     53 ps      3 ps      R4
-IHP   core_clk slow    1.694 ns  1.779 ns  2.058 ns   0.266 ns  R3
-IHP   core_clk typical 1.049 ns  1.114 ns  1.291 ns   0.180 ns  R3
-IHP   core_clk fast    0.688 ns  0.733 ns  0.865 ns   0.136 ns  R3
-IHP   fab_clk  slow    0.649 ns  0.655 ns  0.693 ns   0.011 ns  R3
-IHP   fab_clk  typical 0.404 ns  0.408 ns  0.434 ns   0.009 ns  R3
-IHP   fab_clk  fast    0.260 ns  0.264 ns  0.283 ns   0.009 ns  R3
+IHP   core_clk slow    1.716 ns  1.785 ns  2.047 ns   0.234 ns  R5
+IHP   core_clk typical 1.068 ns  1.117 ns  1.281 ns   0.152 ns  R5
+IHP   core_clk fast    0.694 ns  0.733 ns  0.838 ns   0.104 ns  R5
+IHP   fab_clk  slow    0.638 ns  0.645 ns  0.684 ns   0.014 ns  R5
+IHP   fab_clk  typical 0.396 ns  0.403 ns  0.430 ns   0.013 ns  R5
+IHP   fab_clk  fast    0.256 ns  0.263 ns  0.283 ns   0.013 ns  R5
 ===== ======== ======= ========= ========= ========== ========= ===
 
 The specification's targets are a skew of 44 ps and 125 ps (ASAP7) or
@@ -324,7 +323,7 @@ derates, which the parent applies in its own analysis.
 The table below sets each model's port arcs against the SDC's budgets, per
 kit, corner and interface. It was made by ``python3 scripts/port_timing.py
 asap7 build/asap7/views ihp build/ihp/views`` on the views of the final
-databases of runs R4 (ASAP7) and R3 (IHP). The ASAP7 models are equal to
+databases of runs R4 (ASAP7) and R5 (IHP). The ASAP7 models are equal to
 those that run R4's ``make signoff`` wrote.
 
 ``Delay`` is the SDC's maximum port delay. For inputs the next two columns
@@ -364,30 +363,28 @@ asap7 fast   adc_skip, adc_ref_sel         out 400.0  246.1         226.5       
 asap7 fast   cal_data, cal_fill, cal_valid out 445.0  205.7         183.8        106.7 to 134.3 +317.9       +41.5
 asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 122.2         -1.6         37.7 to 42.7   +1058.0      +31.3
 asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 131.9         104.9        37.7 to 42.7   +1128.8      +54.2
-ihp   slow   adc_coarse, adc_fine          in  2.200  0.191         0.557        1.157 to 1.413 +1.494       +0.551
-ihp   slow   adc_skip, adc_ref_sel         out 2.450  2.622         2.237        1.157 to 1.413 +1.384       +0.774
-ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.761         1.658        1.157 to 1.413 +1.995       +0.194
-ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.739         -0.284       0.404 to 0.414 +7.682       +0.638
-ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.189         1.008        0.404 to 0.414 +9.049       +0.544
-ihp   typ    adc_coarse, adc_fine          in  2.200  0.069         0.395        0.758 to 0.945 +2.085       +0.313
-ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.689         1.429        0.758 to 0.945 +1.918       +0.435
-ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.146         1.077        0.758 to 0.945 +2.211       +0.083
-ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 1.070         -0.173       0.264 to 0.273 +8.493       +0.387
-ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.754         0.644        0.264 to 0.273 +9.345       +0.321
-ihp   fast   adc_coarse, adc_fine          in  2.200  0.013         0.307        0.537 to 0.687 +2.399       +0.180
-ihp   fast   adc_skip, adc_ref_sel         out 2.450  1.147         0.985        0.537 to 0.687 +2.239       +0.248
-ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.801         0.755        0.537 to 0.687 +2.335       +0.018
-ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.692         -0.099       0.184 to 0.193 +8.950       +0.233
-ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.506         0.435        0.184 to 0.193 +9.513       +0.192
+ihp   slow   adc_coarse, adc_fine          in  2.200  0.340         0.617        1.165 to 1.386 +1.373       +0.498
+ihp   slow   adc_skip, adc_ref_sel         out 2.450  1.937         1.709        1.165 to 1.386 +2.077       +0.273
+ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.743         1.649        1.165 to 1.386 +2.022       +0.213
+ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.613         -0.055       0.400 to 0.414 +7.809       +0.405
+ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.024         0.906        0.400 to 0.414 +9.211       +0.442
+ihp   typ    adc_coarse, adc_fine          in  2.200  0.158         0.427        0.766 to 0.924 +2.016       +0.289
+ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.263         1.115        0.766 to 0.924 +2.352       +0.141
+ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.145         1.081        0.766 to 0.924 +2.219       +0.106
+ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 0.999         -0.022       0.261 to 0.274 +8.562       +0.233
+ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.656         0.584        0.261 to 0.274 +9.440       +0.259
+ihp   fast   adc_coarse, adc_fine          in  2.200  0.064         0.329        0.542 to 0.656 +2.379       +0.164
+ihp   fast   adc_skip, adc_ref_sel         out 2.450  0.881         0.781        0.542 to 0.656 +2.511       +0.075
+ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.812         0.759        0.542 to 0.656 +2.330       +0.053
+ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.629         0.003        0.183 to 0.196 +9.010       +0.130
+ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.446         0.401        0.183 to 0.196 +9.572       +0.154
 ===== ====== ============================= === ====== ============= ============ ============== ============ ===========
 
 Every margin is positive, so a parent that meets the SDC's budgets meets the
 models too. The margins leave out the 5% derates that the parent will apply
 to the models' arcs. The smallest margins are the hold margins of the
-channelizer outputs at the fast corner, 41.5 ps (ASAP7) and 0.018 ns (IHP),
-where the reference register is taken at the latest end of the tree. The
-IHP rows rest on the outline before the freeze and will change with the
-release run.
+channelizer outputs at the fast corner, 41.5 ps (ASAP7) and 0.053 ns (IHP),
+where the reference register is taken at the latest end of the tree.
 
 7 Resets
 ========
@@ -498,13 +495,12 @@ left out. The figures are given below. The ASAP7 SoC carries four instances,
 Kit    Total     Internal     Switching    Leakage     Clock     Supply  Run
 ====== ========= ============ ============ =========== ========= ======= ===
 ASAP7  16.57 mW  10.25 mW     6.28 mW      0.039 mW    3.00 mW   23.7 mA R4
-IHP    73.1 mW                                                   60.9 mA R3
+IHP    72.67 mW  50.67 mW     21.99 mW     0.012 mW    26.22 mW  60.6 mA R5
 ====== ========= ============ ============ =========== ========= ======= ===
 
 The supply current is the total power at the typical supply (0.70 V or
 1.20 V). The clock figure is the share of the clock network within the
-total. The IHP figure is that of the outline before the freeze, and will be
-replaced by the release run.
+total.
 
 9.2 Static IR drop
 ------------------
@@ -521,21 +517,19 @@ Kit    Rail  Limit      Block's own drop  Left for the chip's grid  Run
 ====== ===== ========== ================= ========================= ===
 ASAP7  VDD   2%, 14 mV  0.42%, 2.96 mV    1.58%, 11.0 mV            R4
 ASAP7  VSS   2%, 14 mV  0.27%, 1.90 mV    1.73%, 12.1 mV            R4
-IHP    VDD   3%, 36 mV  0.16%, 1.87 mV    2.84%, 34.1 mV            R3
-IHP    VSS   3%, 36 mV  0.14%, 1.69 mV    2.86%, 34.3 mV            R3
+IHP    VDD   3%, 36 mV  0.13%, 1.59 mV    2.87%, 34.4 mV            R5
+IHP    VSS   3%, 36 mV  0.12%, 1.47 mV    2.88%, 34.5 mV            R5
 ====== ===== ========== ================= ========================= ===
 
 The percentages are of the typical supply. The chip's figure must hold with
 all four ASAP7 instances drawing their workload current at once, at every
-strap of the block. The IHP drop is that of the outline before the freeze,
-and the frozen outline has not been measured.
+strap of the block.
 
 10 Open items
 =============
 
-The following has not been run or does not exist yet:
+The following is open or has not been run:
 
-* the IHP macro on the frozen outline: its routed database, views, pin-order
-  files, clock, power and IR drop figures,
-* IHP sign-off, with its setup, slew and area items in ``signoff/pending``,
+* IHP setup at the slow corner, -0.94 ns on 1,379 internal endpoints (run
+  R5, ``signoff/pending``), so the IHP macro is not signed off,
 * reading the abstract, the models and the SDC into a parent design.

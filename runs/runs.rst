@@ -41,6 +41,9 @@ T4  ihp   c772718 8    cts       -1.28 ns -481 ns   +0.09 ns n/a      n/a n/a
 T5  ihp   c772718 8    grt       -1.21 ns -1,129 ns +0.10 ns 0        n/a n/a
 R4  ihp   c48994b 8    grt       -1.04 ns -1,098 ns +0.10 ns 0        n/a n/a
 R4  asap7 c48994b 8    sign-off  +6.0 ps  0         +8.0 ps  0        no  5,908 um2
+T6  ihp   c48994b 8    grt       n/a      n/a       n/a      6,574    n/a n/a
+R5  ihp   8f5355f 8    grt       -1.16 ns -1,220 ns +0.10 ns 0        n/a n/a
+R5  ihp   7c88423 8    sign-off  -0.94 ns -706 ns   +0.10 ns 0        no  827,490 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -63,4 +66,7 @@ Record                       Subject
                              sign-off
 ``r4_release.rst``           release build from a clean checkout, IHP
                              buffering and density trials
+``r5_release.rst``           IHP placement spread after repair, IHP route
+                             and sign-off on the frozen outline, views,
+                             release 1.0
 ============================ ================================================

@@ -16,16 +16,16 @@ ortalis_asap7,timed_endpoints,22104
 ortalis_asap7,wire_length_um,217798
 ortalis_ihp,bench_latency_cycles,12
 ortalis_ihp,bench_samples_per_cycle,1
-ortalis_ihp,cell_area_um2,822232
-ortalis_ihp,core_area_um2,1.22064e+06
-ortalis_ihp,die_area_um2,1.2591e+06
+ortalis_ihp,cell_area_um2,827490
+ortalis_ihp,core_area_um2,1.21034e+06
+ortalis_ihp,die_area_um2,1.24933e+06
 ortalis_ihp,excepted_endpoints,6977
 ortalis_ihp,exceptions,12
-ortalis_ihp,hold_slack_ns,0.097029
+ortalis_ihp,hold_slack_ns,0.100203
 ortalis_ihp,max_delays_ns,65.464
 ortalis_ihp,period_ns,5.464
-ortalis_ihp,power_mw,73.1366
-ortalis_ihp,setup_slack_ns,-1.81152
+ortalis_ihp,power_mw,72.6722
+ortalis_ihp,setup_slack_ns,-0.93789
 ortalis_ihp,synth_cells,41060
 ortalis_ihp,timed_endpoints,22084
-ortalis_ihp,wire_length_um,2.78847e+06
+ortalis_ihp,wire_length_um,2.52392e+06

@@ -10,67 +10,67 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: `ortalis_asap7` SIGNOFF PASS; `ortalis_ihp` not signed off.**
-The RTL is frozen (section 9 of the specification). `make signoff` from a
-clean checkout with an empty `build/` (run R4, commit c48994b) gave
-SIGNOFF PASS on `ortalis_asap7`: 27 checks, among them the comparison with
-the specification's locked limits, setup +6.0 ps and hold +8.0 ps at
-sign-off, routing, DRC and LVS clean, and the project's own checks pass.
-Its database equals that of run R3 in every figure. The IHP build of run R4 on the
-frozen outline did not finish: its detailed route stopped converging at
-316 violations over the segment table and was stopped. The latest whole
-`signoff run` of IHP is therefore run R3's (flow of commit ca1dd40, outline
-before the freeze). It passes every layout check, DRC and LVS among them,
-meets hold by 0.097 ns and the fanout and capacitance limits, and misses
-setup by 1.81 ns at the slow corner, seven slew limits, two clock-pin
-slews and the die-area goal.
-`signoff/pending` lists every open IHP item with its figure and cause.
+Release 1.0 is tagged `v1.0`. The RTL is frozen (section 9 of the
+specification). `make signoff` from a clean checkout gives SIGNOFF PASS on
+`ortalis_asap7`: 29 checks under the release bars, among them the
+comparison with the specification's locked limits and the committed
+pin-order files, setup +6.0 ps and hold +8.0 ps, routing, DRC and LVS
+clean, and the project's own checks pass (runs R4 and R5). `ortalis_ihp`
+on the frozen outline passes every check but one, DRC, LVS, hold, slew,
+clock slew and skew, die area and IR drop among them, and misses setup by
+0.94 ns at the slow corner on 1,379 endpoints, most of them on the
+estimator's write-back into the segment table (run R5). The flow's
+attempts at that miss are spent, and the next step is a register stage in
+the RTL (`signoff/pending`, `runs/r5_release.rst`). The views of both
+levels are built from their final databases, and `doc/integration.rst` is
+the datasheet for chip integration.
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
 
-The picture shows the signed-off ASAP7 block of run R3 (run R4 rebuilt it
-with equal figures), west at the left,
-M2 to M7 with the M8 and M9 straps. `doc/images/ortalis_asap7_placed.png`
+The picture shows the signed-off ASAP7 block (run R4), west at the left, M2
+to M7 with the M8 and M9 straps. `doc/images/ortalis_asap7_placed.png`
 shows its placement with a legend of the units (the level and segment
 tables as arrays at the west edge, the predictor's tap bands in the middle,
-the output strip at the east edge), `doc/images/ortalis_asap7_congestion.png`
-its global-route usage per layer, and `doc/images/ortalis_ihp_routed.png`
-the routed IHP block of run R2.
+the output strip at the east edge) and `doc/images/ortalis_asap7_congestion.png`
+its global-route usage per layer. `doc/images/ortalis_ihp_placed.png`,
+`ortalis_ihp_congestion.png` and `ortalis_ihp_routed.png` show the IHP
+block of run R5 in the same way.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run and commit it
 comes from (`runs/runs.rst`). Timing is the worst setup slack in `func` mode
-at the slow corner; figures of run R3 are `signoff run`'s own, on the final
-database with extracted parasitics.
+at the slow corner, and every timing, layout and power figure is `signoff
+run`'s own, on the final database with extracted parasitics.
 
 | Target | ASAP7 | Measured | IHP | Measured | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | +6.0 ps | 5.464 ns | -1.81 ns, 1,441 endpoints | R4, c48994b (ASAP7); R3, ca1dd40 (IHP) |
-| Hold, every corner | met | +8.0 ps | met | +0.097 ns | R4 (ASAP7), R3 (IHP) |
-| Clock skew, slow corner | 44 ps | 31 ps (typical 26, fast 23) | 0.273 ns | 0.266 ns | R4 (ASAP7), R3 (IHP), own clock report |
-| Clock insertion, slow corner | 355 ps | 273 ps | 2.185 ns | 2.058 ns | R4 (ASAP7), R3 (IHP), own clock report |
-| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | R2, bench |
-| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | R2, bench |
+| Core clock, slow corner | 888.8 ps | +6.0 ps | 5.464 ns | -0.94 ns, 1,379 endpoints | R4, c48994b (ASAP7); R5, 7c88423 (IHP) |
+| Hold, every corner | met | +8.0 ps | met | +0.100 ns | R4 (ASAP7), R5 (IHP) |
+| Clock skew, slow corner | 44 ps | 31 ps (typical 26, fast 23) | 0.273 ns | 0.234 ns (typical 0.152, fast 0.104) | R4 (ASAP7), R5 (IHP), own clock report |
+| Clock insertion, slow corner | 355 ps | 273 ps | 2.185 ns | 2.047 ns | R4 (ASAP7), R5 (IHP), own clock report |
+| Clock-pin slew, typical | 60 ps | pass | 150 ps | 57 ps | R4 (ASAP7), R5 (IHP) |
+| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | R4, R5, bench |
+| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | R4, R5, bench |
 | Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3, aca6748 |
-| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um (9,572.6 um2) | 1.6:1, 1,250,000 um2 | 1419.350 x 887.093 um in R3 (1,259,105 um2), now fixed at 1413.834 x 883.646 um | R3 |
-| Starting utilization | 60% | 59.6%, final 62.5% | 58% | 59.7%, final 66.0% | P3, R2 |
-| SLVT share | at most 28% | 1.4% final | | | R3 |
-| Scan chains | 7 + 1, within 1% | 7 x 753 to 754, 145 | 7 + 1, within 1% | 7 x 752, 145 | R2 |
-| Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | R2 |
-| Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R2 |
-| Global route overflow | none | 0 | none | 0 | R1 |
-| Detailed routing | no violation | none (ten passes, ECO six) | no violation | none | R4 (ASAP7), R3 (IHP) |
-| DRC, LVS | clean | pass | clean | pass | R4 (ASAP7), R3 (IHP) |
-| IR drop | 2% | pass | 3% | pass | R2 |
-| Power | | 16.6 mW | | 73.1 mW | R4 (ASAP7), R3 (IHP) |
+| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um (9,572.6 um2) | 1.6:1, 1,250,000 um2 | 1413.834 x 883.646 um (1,249,326 um2) | R4, R5 |
+| Starting utilization | 60% | 59.6%, final 64.7% | 58% | 58% by the outline, final 68.3% | R4, R5 |
+| SLVT share | at most 28% | 1.4% final | | | R4 |
+| Scan chains | 7 + 1, within 1% | 7 x 753 to 754, 145 | 7 + 1, within 1% | 7 x 752, 145 | R4, R5 |
+| Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | R4, R5 |
+| Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R4, R5 |
+| Global route overflow | none | 0 | none | 0 | R4, R5 |
+| Detailed routing | no violation | none (ten passes, ECO six) | no violation | none (seven passes, ECO four) | R4, R5 |
+| DRC, LVS | clean | pass | clean | pass | R4, R5 |
+| IR drop | 2% | 0.42% | 3% | 0.13% | R4, R5 |
+| Power | | 16.6 mW | | 72.7 mW | R4, R5 |
 | RTL coverage | 90% lines and branches | 99.8%, 99.5% | 90% lines and branches | 99.4%, 99.1% | CI, b3d2543 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | R2 |
 
 The skew and insertion figures come from `make clock-report`, on the final
-databases with extracted parasitics and sign-off's capacitance factor, or
-where noted on the clock-tree database with placement estimates. Early
-clock leaves now get one trim buffer after the tree is built (run record
-R3). Run R2's figures are on its final databases without the factor.
+databases with extracted parasitics and sign-off's capacitance factor.
+Early clock leaves get one trim buffer after the tree is built (run record
+R3).
 
 ## Closed and open
 
@@ -79,21 +79,20 @@ and the self-checking testbench, whose twelve runs pass on the RTL, the
 mutation and coverage checks of `signoff`, the constraints by mode, the flow
 from synthesis to GDS on both kits with scan stitched and the tap array at
 its scripted sites, the ASAP7 grid with M8 and M9 straps, the clock-domain
-crossing entries, the scan shift simulation, the clock report, the views,
-the ECO stage and the RTL freeze. Since run R2 the flow's parasitics carry
-sign-off's capacitance factor (its extraction now reads the IHP worst path
-exactly as sign-off, `make correlate`), setup is repaired at global route,
-clock nets are split at the fanout limit and early clock leaves trimmed
-after the tree is built, hold has a written margin, and the ASAP7 tables are
-placed as arrays, which let the router finish (run record R3).
+crossing entries, the scan shift simulation, the clock report, the views
+with committed pin-order files, the integration datasheet, the ECO stage
+and the RTL freeze. The flow's parasitics carry sign-off's capacitance
+factor, setup is repaired at global route, clock nets are split at the
+fanout limit and early clock leaves trimmed, hold has a written margin, the
+ASAP7 tables are placed as arrays (run record R3), and IHP placement spreads
+its cells again after design repair, which let the router finish on the
+frozen outline and took IHP setup from -1.81 to -0.94 ns (run record R5).
 
-Open, each listed in `signoff/pending`: IHP setup (1.81 ns), slew on its
-enable nets, clock-pin slew and die area. The flow's attempts at the setup
-misses are spent (run records R3 and R4), and the next step is in the RTL
-(registered write strobes per segment entry, a register stage ahead of the
-table's write-back, the table's read staged by group). The IHP detailed
-route on the frozen outline must first be made to converge: the cells over
-the segment table fill 97.3% of their window (run record R4).
+Open, listed in `signoff/pending`: IHP setup (-0.94 ns). Most failing
+endpoints are entries of the segment table written back from the
+estimator's adders. The flow's attempts are spent (run records R3 to R5),
+and the next step is a register stage between the write-back adders and
+the table, a schedule change in the RTL.
 
 ## Tools
 
@@ -151,3 +150,4 @@ not committed.
 | `signoff/`, `designs/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | specification, interface, design review, verification plan |
 | `runs/` | table of runs and a record of each run that decided something |
+| `views/` | pin-order files of both levels, as `make views` writes them |
