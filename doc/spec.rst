@@ -425,8 +425,12 @@ that commit. Until release, an RTL change is allowed when a report, a
 review finding or a failing test gives its reason; it reruns the bench,
 coverage and mutants, and moves the freeze commit named here. An ECO is
 made only where a change is asked for as an ECO: it is then a script on the
-frozen design's routed database, with its own sign-off configuration. The
-outline stays fixed from the freeze: what closure adds must fit in it. The
+frozen design's routed database, with its own sign-off configuration. From
+release 1.0 (tag ``v1.0``) on, every change to the released design is such
+an ECO, in a flow variant of its own, and its sign-off configuration
+includes the same limits and a ``[frozen]`` table whose start is the
+released database of its level, so that the released build stays as it is
+and sign-off shows what the ECO changed. The outline stays fixed from the freeze: what closure adds must fit in it. The
 outlines at the planned utilization, from the synthesized netlists of that
 RTL with scan flops, are given below; the specification's limits hold them
 as ``die_area_um2`` goals of at most 9,580 um2 (ASAP7) and 1,250,000 um2

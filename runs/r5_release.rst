@@ -88,10 +88,14 @@ typical and fast (target 0.273 ns) and an insertion of 2.047 ns at slow
 A trial of setup sizing in the ECO (``ECO_SETUP_ihp = 1``), which the
 congested placement of run R2 could not route, stopped at once with signal
 11 inside ``repair_timing`` (``UnbufferMove``, in
-``estimateSlewsAfterBufferRemoval``) after 10 iterations at -0.884 ns. The
-move can be barred with ``-skip_buffer_removal``, but the ECO script is
-shared with ASAP7, and a change to it would rebuild the signed-off ASAP7
-ECO, so the trial was not repeated before the release.
+``estimateSlewsAfterBufferRemoval``) after 10 iterations at -0.884 ns. A
+second trial barred that move (``-skip_buffer_removal`` in a local copy of
+the ECO script, which is shared with ASAP7 and was not changed in the
+repository). It sized up 1,310 cells and took setup from -0.938 to
+-0.900 ns and the total from -706 to -565 ns, by the ECO's own timing
+before routing. The write-back paths are long in logic and wire, not in
+weak drivers, so sizing gains little. The trial was stopped before its
+routing, and the ECO keeps setup sizing off for IHP.
 
 3 IHP sign-off
 ==============
@@ -173,6 +177,6 @@ checks.
   (section 3). The register stage in the write-back path is not started;
   it changes the schedule and needs the plan's review, a bench, coverage
   and mutant rerun, and rebuilds of both levels.
-* ECO sizing for IHP setup was stopped by a crash in ``repair_timing``
-  (section 2) and was not repeated with the unbuffer move barred.
+* ECO sizing for IHP setup gained 0.04 ns by the ECO's own timing
+  (section 2), and was neither routed nor signed off.
 * The abstract, models and SDC have not been read into a parent design.

@@ -9,6 +9,12 @@ mkdir -p "$logs"
 cores=${NUM_CORES:-6}
 record=${RECORD:-}
 release=${RELEASE:-}
+
+# A release compares its figures with runs/signoff.csv, so it cannot write them
+if [ -n "$record" ] && [ -n "$release" ]; then
+    echo "signoff.sh: RECORD and RELEASE exclude each other; record in a run of its own first"
+    exit 2
+fi
 levels=${LEVELS:-asap7 ihp}
 passed=0
 failed=0

@@ -94,6 +94,14 @@ estimator's adders. The flow's attempts are spent (run records R3 to R5),
 and the next step is a register stage between the write-back adders and
 the table, a schedule change in the RTL.
 
+## Changes after release
+
+The release build stays as `make signoff` made it at `v1.0`. A later change
+to the released design is an ECO on the routed database of its level, in a
+flow variant of its own, signed off with a configuration of its own that
+includes the same limits and a `[frozen]` table starting from the released
+database (section 9 of the specification).
+
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
@@ -121,7 +129,7 @@ start a bench script ("Text file busy").
 |---|---|
 | `make place KIT=asap7` | synthesis, floorplan, scan swap, placement, stitching (also `KIT=ihp`) |
 | `make final KIT=asap7` | clock tree, routing, ECO on the routed database, final database and GDS |
-| `make signoff` | both levels to GDS, the own checks below, and `signoff run` on each level (`LEVELS=ihp` for one; `NUM_CORES_asap7=8 NUM_CORES_ihp=6` for threads by level; `RECORD=1` has `signoff run --record` write `runs/signoff.csv`, `RELEASE=1` applies the release bars with `--release`) |
+| `make signoff` | both levels to GDS, the own checks below, and `signoff run` on each level (`LEVELS=ihp` for one; `NUM_CORES_asap7=8 NUM_CORES_ihp=6` for threads by level; `RECORD=1` has `signoff run --record` write `runs/signoff.csv`, `RELEASE=1` applies the release bars with `--release` and compares the figures with that file, so it runs without `RECORD=1`) |
 | `make views KIT=asap7` | LEF, Liberty per corner, GDS, netlist, SPEF, SDC of modes `func` and `shift` and pin-order files in `build/asap7/views/`, then the Liberty port arcs against the SDC (`scripts/port_timing.py`); the committed pin-order files are in `views/` |
 | `make clock-report KIT=asap7` | clock skew and insertion delay at three corners against their targets |
 | `make scan-sim KIT=asap7` | scan shift simulation through every chain of the final netlist |
