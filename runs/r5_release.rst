@@ -128,18 +128,18 @@ is +0.100 ns, IR drop 0.13%, power 72.67 mW. The failing setup endpoints
 group by launch and capture as follows (sign-off's slack per endpoint,
 ``timing/func/slow_1p08V_125C/sta.tsv``).
 
-=================================================== ========== =========
-Launch to capture                                   Worst (ns) Endpoints
-=================================================== ========== =========
-``u_estimate/offset_step`` to segment offset entries -0.94          551
-``u_estimate/step_gain`` to segment gain entries     -0.90          572
-segment entry gain select to ``u_access/read_data``  -0.87            6
-``table_coarse`` to ``read_gain``                    -0.83            6
-level entry selects to ``u_access/read_data``        -0.63           18
-``u_access/access_write`` to segment entries         -0.58            9
-``u_predict/delay_line`` to ``partial_sum``          -0.56           33
-``u_update/band_negative`` to ``accumulator``        -0.54          114
-=================================================== ========== =========
+===================================================== ========== =========
+Launch to capture                                     Worst (ns) Endpoints
+===================================================== ========== =========
+``u_estimate/offset_step`` to segment offset entries  -0.94            551
+``u_estimate/step_gain`` to segment gain entries      -0.90            572
+segment entry gain select to ``u_access/read_data``   -0.87              6
+``table_coarse`` to ``read_gain``                     -0.83              6
+level entry selects to ``u_access/read_data``         -0.63             18
+``u_access/access_write`` to segment entries          -0.58              9
+``u_predict/delay_line`` to ``partial_sum``           -0.56             33
+``u_update/band_negative`` to ``accumulator``         -0.54            114
+===================================================== ========== =========
 
 Against run R3 the write strobes from ``access_write`` fell from -1.81 ns
 on 183 endpoints to -0.58 ns on 9, and the write-back from the estimator
@@ -170,7 +170,38 @@ now the datasheet for the chip teams, with the IHP figures of this run.
 database, at commit 42a72fa with the new views, gave SIGNOFF PASS with 29
 checks.
 
-5 Not run or still open
+5 Release 1.0
+=============
+
+Release 1.0 is commit 82d9c6d, tagged ``v1.0``. The release run was
+``RELEASE=1 make signoff`` at that commit in the clean clone of run R4,
+whose ``build/`` had started empty. The ASAP7 stages were those built there
+by run R4, and the IHP stages those of sections 1 and 2, which had been
+built from the same clone's floorplan; the make found all nine stages of
+each level up to date by the hash of their inputs, so it ran the own
+checks, the views and ``signoff run --release`` on both levels. A first
+attempt with ``RECORD=1`` as well stopped at once (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your
+own``), so ``make signoff`` now refuses the two together, and the IHP
+figures were recorded by the sign-off of section 3. The release run took
+1,245 s and gave these lines.
+
+.. code-block:: text
+
+   PASS  final_asap7, final_ihp, floorplan, slices, clocks, scan, views (both levels), xcheck
+   SIGNOFF PASS ortalis_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  signoff_asap7
+   SIGNOFF FAIL ortalis_ihp (not signed off): 29 passed; failed: slack; not applicable: frozen, macros, levels, faults
+   FAIL  signoff_ihp (build/signoff_logs/signoff_ihp.txt)
+   14 passed, 1 failed
+
+Both levels passed ``lock``, ``rebuilt`` (4 of 4 pin-order files) and
+``record`` (17 of 17 figures within the bars of ``runs/signoff.csv``). Under
+the release bars the open IHP setup item fails, with the figures of section
+3. ``.ci/run`` in a clean clone of the same commit with an empty home passed
+17 of 17 steps in 15 min 11 s.
+
+6 Not run or still open
 =======================
 
 * IHP is not signed off: setup misses by 0.94 ns at the slow corner

@@ -16,7 +16,8 @@ uncertainty: at placement with ideal clocks and placement parasitics, at
 global route (grt) with the built trees and global-route parasitics. Hold is
 the flow's worst hold slack after the clock tree. Rows at sign-off give
 ``signoff run``'s own figures on the final database (extracted parasitics,
-every corner; cell area of all cells but fill), and DRC
+every corner; cell area of all cells but fill; rows at release are those of
+``v1.0``, under the release bars), and DRC
 says whether its ``drc`` item found violations.
 
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
@@ -44,6 +45,8 @@ R4  asap7 c48994b 8    sign-off  +6.0 ps  0         +8.0 ps  0        no  5,908 
 T6  ihp   c48994b 8    grt       n/a      n/a       n/a      6,574    n/a n/a
 R5  ihp   8f5355f 8    grt       -1.16 ns -1,220 ns +0.10 ns 0        n/a n/a
 R5  ihp   7c88423 8    sign-off  -0.94 ns -706 ns   +0.10 ns 0        no  827,490 um2
+R5  asap7 82d9c6d 8    release   +6.0 ps  0         +8.0 ps  0        no  5,908 um2
+R5  ihp   82d9c6d 8    release   -0.94 ns -706 ns   +0.10 ns 0        no  827,490 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The

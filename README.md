@@ -10,7 +10,8 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: `ortalis_asap7` SIGNOFF PASS; `ortalis_ihp` not signed off.**
-Release 1.0 is tagged `v1.0`. The RTL is frozen (section 9 of the
+Release 1.0 is tagged `v1.0` (commit 82d9c6d, release run in run record R5).
+The RTL is frozen (section 9 of the
 specification). `make signoff` from a clean checkout gives SIGNOFF PASS on
 `ortalis_asap7`: 29 checks under the release bars, among them the
 comparison with the specification's locked limits and the committed
