@@ -30,7 +30,7 @@ names the run that produced it (``runs/runs.rst``).
 =============== ============ ====================================================
 Level           Kit          Status
 =============== ============ ====================================================
-ortalis_asap7   ASAP7        SIGNOFF PASS, run R4 (commit c48994b)
+ortalis_asap7   ASAP7        SIGNOFF PASS, runs R4 and R5 (release v1.0)
 ortalis_ihp     IHP SG13G2   not signed off: setup -0.94 ns at the slow
                              corner, every other check passes (run R5)
 =============== ============ ====================================================

@@ -120,9 +120,9 @@ placement on both kits, then `signoff run --early` on each placed database,
 the floorplan and scan check, the slice placement check, the scan shift
 simulation on both placed netlists with its failing-netlist check, the clock
 report's failure on a database without a clock tree, and the Icarus
-four-state check, and ends with a line of passed and failed counts. Without
-the scan and clock steps it took about 12 minutes on 15 cores at commit
-b3d2543. The two function runs go one
+four-state check, and ends with a line of passed and failed counts. It took 15 min 11 s
+in a clean clone with an empty home on 15 cores at commit 82d9c6d (17 of 17
+steps passed). The two function runs go one
 after the other, because run side by side the mutation check once failed to
 start a bench script ("Text file busy").
 
