@@ -320,11 +320,14 @@ derates, which the parent applies in its own analysis.
 6.3 Models against budgets
 --------------------------
 
-The table below sets each model's port arcs against the SDC's budgets, per
-kit, corner and interface. It was made by ``python3 scripts/port_timing.py
-asap7 build/asap7/views ihp build/ihp/views`` on the views of the final
-databases of runs R4 (ASAP7) and R5 (IHP). The ASAP7 models are equal to
-those that run R4's ``make signoff`` wrote.
+The table below sets each model's port arcs against the SDC's budgets and
+against the block's own timing, per kit, corner and interface. It was made
+by ``python3 scripts/port_timing.py asap7 build/asap7/views
+build/signoff/ortalis_asap7/timing/func ihp build/ihp/views
+build/signoff/ortalis_ihp/timing/func`` on the views and the sign-off
+timing of the release run (``v1.0``, run record R5), whose databases are
+those of runs R4 (ASAP7) and R5 (IHP). ``make views`` prints the same table
+without the two sign-off columns.
 
 ``Delay`` is the SDC's maximum port delay. For inputs the next two columns
 are the worst setup and hold of the interface's pins. For outputs they are
@@ -343,46 +346,53 @@ worse for it, and subtracts the SDC's uncertainty:
 * output hold margin = shortest clock-to-output - longest path + minimum
   delay - hold uncertainty.
 
-ASAP7 times are in ps and IHP times in ns.
+The two sign-off columns give ``signoff run``'s own worst setup and hold
+slack of the interface's port paths, with propagated clocks, derates and
+extracted parasitics. ASAP7 times are in ps and IHP times in ns.
 
-===== ====== ============================= === ====== ============= ============ ============== ============ ===========
-Kit   Corner Ports                         Dir Delay  Setup, CQ max Hold, CQ min Insertion      Setup margin Hold margin
-===== ====== ============================= === ====== ============= ============ ============== ============ ===========
-asap7 slow   adc_coarse, adc_fine          in  355.0  0.5           91.8         178.7 to 222.4 +283.9       +78.9
-asap7 slow   adc_skip, adc_ref_sel         out 400.0  459.7         406.1        178.7 to 222.4 +180.8       +175.7
-asap7 slow   cal_data, cal_fill, cal_valid out 445.0  370.6         322.7        178.7 to 222.4 +224.9       +92.3
-asap7 slow   cfg_in_*, cfg_out_ready       in  1250.0 229.4         -29.9        61.6 to 69.3   +924.3       +83.5
-asap7 slow   cfg_out_*, cfg_in_ready       out 1250.0 240.1         193.4        61.6 to 69.3   +1044.6      +116.2
-asap7 typ    adc_coarse, adc_fine          in  355.0  -16.0         76.9         132.7 to 165.1 +357.7       +47.8
-asap7 typ    adc_skip, adc_ref_sel         out 400.0  322.4         293.4        132.7 to 165.1 +272.1       +120.3
-asap7 typ    cal_data, cal_fill, cal_valid out 445.0  265.6         234.9        132.7 to 165.1 +283.9       +61.8
-asap7 typ    cfg_in_*, cfg_out_ready       in  1250.0 158.2         -13.1        46.3 to 52.1   +1012.7      +51.4
-asap7 typ    cfg_out_*, cfg_in_ready       out 1250.0 170.3         137.7        46.3 to 52.1   +1099.0      +77.6
-asap7 fast   adc_coarse, adc_fine          in  355.0  -25.1         70.2         106.7 to 134.3 +397.5       +28.5
-asap7 fast   adc_skip, adc_ref_sel         out 400.0  246.1         226.5        106.7 to 134.3 +322.4       +84.2
-asap7 fast   cal_data, cal_fill, cal_valid out 445.0  205.7         183.8        106.7 to 134.3 +317.9       +41.5
-asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 122.2         -1.6         37.7 to 42.7   +1058.0      +31.3
-asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 131.9         104.9        37.7 to 42.7   +1128.8      +54.2
-ihp   slow   adc_coarse, adc_fine          in  2.200  0.340         0.617        1.165 to 1.386 +1.373       +0.498
-ihp   slow   adc_skip, adc_ref_sel         out 2.450  1.937         1.709        1.165 to 1.386 +2.077       +0.273
-ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.743         1.649        1.165 to 1.386 +2.022       +0.213
-ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.613         -0.055       0.400 to 0.414 +7.809       +0.405
-ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.024         0.906        0.400 to 0.414 +9.211       +0.442
-ihp   typ    adc_coarse, adc_fine          in  2.200  0.158         0.427        0.766 to 0.924 +2.016       +0.289
-ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.263         1.115        0.766 to 0.924 +2.352       +0.141
-ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.145         1.081        0.766 to 0.924 +2.219       +0.106
-ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 0.999         -0.022       0.261 to 0.274 +8.562       +0.233
-ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.656         0.584        0.261 to 0.274 +9.440       +0.259
-ihp   fast   adc_coarse, adc_fine          in  2.200  0.064         0.329        0.542 to 0.656 +2.379       +0.164
-ihp   fast   adc_skip, adc_ref_sel         out 2.450  0.881         0.781        0.542 to 0.656 +2.511       +0.075
-ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.812         0.759        0.542 to 0.656 +2.330       +0.053
-ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.629         0.003        0.183 to 0.196 +9.010       +0.130
-ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.446         0.401        0.183 to 0.196 +9.572       +0.154
-===== ====== ============================= === ====== ============= ============ ============== ============ ===========
+===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
+Kit   Corner Ports                         Dir Delay  Setup, CQ max Hold, CQ min Insertion      Setup margin Hold margin Sign-off setup Sign-off hold
+===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
+asap7 slow   adc_coarse, adc_fine          in  355.0  0.5           91.8         178.7 to 222.4 +283.9       +78.9       +267.6         +64.3
+asap7 slow   adc_skip, adc_ref_sel         out 400.0  459.7         406.1        178.7 to 222.4 +180.8       +175.7      +191.3         +180.4
+asap7 slow   cal_data, cal_fill, cal_valid out 445.0  370.6         322.7        178.7 to 222.4 +224.9       +92.3       +235.0         +105.7
+asap7 slow   cfg_in_*, cfg_out_ready       in  1250.0 229.4         -29.9        61.6 to 69.3   +924.3       +83.5       +901.7         +69.8
+asap7 slow   cfg_out_*, cfg_in_ready       out 1250.0 240.1         193.4        61.6 to 69.3   +1044.6      +116.2      +1042.0        +105.4
+asap7 typ    adc_coarse, adc_fine          in  355.0  -16.0         76.9         132.7 to 165.1 +357.7       +47.8       +346.1         +39.0
+asap7 typ    adc_skip, adc_ref_sel         out 400.0  322.4         293.4        132.7 to 165.1 +272.1       +120.3      +281.7         +124.0
+asap7 typ    cal_data, cal_fill, cal_valid out 445.0  265.6         234.9        132.7 to 165.1 +283.9       +61.8       +293.1         +71.9
+asap7 typ    cfg_in_*, cfg_out_ready       in  1250.0 158.2         -13.1        46.3 to 52.1   +1012.7      +51.4       +997.1         +42.2
+asap7 typ    cfg_out_*, cfg_in_ready       out 1250.0 170.3         137.7        46.3 to 52.1   +1099.0      +77.6       +1097.3        +71.0
+asap7 fast   adc_coarse, adc_fine          in  355.0  -25.1         70.2         106.7 to 134.3 +397.5       +28.5       +390.4         +23.3
+asap7 fast   adc_skip, adc_ref_sel         out 400.0  246.1         226.5        106.7 to 134.3 +322.4       +84.2       +331.2         +89.1
+asap7 fast   cal_data, cal_fill, cal_valid out 445.0  205.7         183.8        106.7 to 134.3 +317.9       +41.5       +326.5         +51.4
+asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 122.2         -1.6         37.7 to 42.7   +1058.0      +31.3       +1046.5        +24.9
+asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 131.9         104.9        37.7 to 42.7   +1128.8      +54.2       +1127.7        +50.0
+ihp   slow   adc_coarse, adc_fine          in  2.200  0.340         0.617        1.165 to 1.386 +1.373       +0.498      +1.238         +0.388
+ihp   slow   adc_skip, adc_ref_sel         out 2.450  1.937         1.709        1.165 to 1.386 +2.077       +0.273      +1.763         +0.660
+ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.743         1.649        1.165 to 1.386 +2.022       +0.213      +2.017         +0.375
+ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.613         -0.055       0.400 to 0.414 +7.809       +0.405      +7.596         +0.349
+ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.024         0.906        0.400 to 0.414 +9.211       +0.442      +9.079         +0.492
+ihp   typ    adc_coarse, adc_fine          in  2.200  0.158         0.427        0.766 to 0.924 +2.016       +0.289      +1.979         +0.217
+ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.263         1.115        0.766 to 0.924 +2.352       +0.141      +2.201         +0.370
+ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.145         1.081        0.766 to 0.924 +2.219       +0.106      +2.239         +0.216
+ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 0.999         -0.022       0.261 to 0.274 +8.562       +0.233      +8.476         +0.192
+ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.656         0.584        0.261 to 0.274 +9.440       +0.259      +9.373         +0.286
+ihp   fast   adc_coarse, adc_fine          in  2.200  0.064         0.329        0.542 to 0.656 +2.379       +0.164      +2.381         +0.110
+ihp   fast   adc_skip, adc_ref_sel         out 2.450  0.881         0.781        0.542 to 0.656 +2.511       +0.075      +2.444         +0.219
+ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.812         0.759        0.542 to 0.656 +2.330       +0.053      +2.354         +0.136
+ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.629         0.003        0.183 to 0.196 +9.010       +0.130      +8.985         +0.100
+ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.446         0.401        0.183 to 0.196 +9.572       +0.154      +9.540         +0.171
+===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
 
 Every margin is positive, so a parent that meets the SDC's budgets meets the
 models too. The margins leave out the 5% derates that the parent will apply
-to the models' arcs. The smallest margins are the hold margins of the
+to the models' arcs. Sign-off's slacks agree with the margins within 23 ps
+(ASAP7) and 0.4 ns (IHP). Sign-off reads the input hold slack up to 15 ps
+(ASAP7) or 0.11 ns (IHP) below the model's margin. The models carry no
+derates, so the parent's hold analysis of these inputs must apply its own.
+The IHP output hold margins lie below sign-off's slacks, since each margin
+takes the latest end of the insertion range. The smallest margins are the hold margins of the
 channelizer outputs at the fast corner, 41.5 ps (ASAP7) and 0.053 ns (IHP),
 where the reference register is taken at the latest end of the tree.
 

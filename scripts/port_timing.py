@@ -159,17 +159,46 @@ def sdc_figures(path):
 
 
 # ------------------------------------------------------------------
+# Sign-off's own slack on the port paths
+# ------------------------------------------------------------------
+# signoff run writes one sta.tsv for each mode and corner, with a row
+# 'slack max|min setup|hold 0 SLACK ENDPOINT STARTPOINT' per endpoint, in ns.
+CORNER_FOLDERS = {"slow": ("SS", "slow"), "typ": ("TT", "typ"), "fast": ("FF", "fast")}
+
+
+def signoff_slacks(timing, corner):
+    folders = [path for path in timing.iterdir()
+               if path.is_dir() and path.name.startswith(CORNER_FOLDERS[corner])]
+    if len(folders) != 1:
+        fail(f"{timing} has {len(folders)} folders for the {corner} corner")
+    slacks = {}
+    for line in read(folders[0] / "sta.tsv").splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) < 7:
+            fail(f"unparsed slack row in {folders[0] / 'sta.tsv'}: {line}")
+        side, value, endpoint, startpoint = fields[1], float(fields[4]), fields[5], fields[6]
+        for port in (startpoint, endpoint):
+            if "/" not in port:
+                key = (port, side)
+                slacks[key] = min(slacks.get(key, value), value)
+    return slacks
+
+
+# ------------------------------------------------------------------
 # Margins by interface and corner
 # ------------------------------------------------------------------
 # The SDC counts each port delay from the register nearest the mean clock
 # arrival. The Liberty counts from the clock pin and gives the tree's
 # shortest and longest path, so each margin takes the end of that range that
 # is worse for it.
-def margins(kit, views):
+def margins(kit, views, timing=None):
     periods, uncertainty, delays, loads = sdc_figures(views / "ortalis_cal_func.sdc")
     rows, failed = [], 0
     for corner in CORNERS:
         arcs, insertion, unit = liberty_figures(views / f"ortalis_cal_{corner}.lib", loads)
+        slacks = signoff_slacks(timing, corner) if timing else None
         for label, direction, clock, pattern in GROUPS:
             ports = sorted({port for port, side in delays if re.fullmatch(pattern, port)})
             if not ports:
@@ -207,28 +236,52 @@ def margins(kit, views):
                 hold_margin = fastest - late + floor - hold_uncertainty
                 figures = (slowest, fastest)
             failed += setup_margin < 0 or hold_margin < 0
+            checked = []
+            if slacks is not None:
+                scale = 1000.0 if unit.endswith("ps") else 1.0
+                for side in ("max", "min"):
+                    found = [slacks[(port, side)] for port in ports if (port, side) in slacks]
+                    if len(found) != len(ports):
+                        fail(f"{corner}: sign-off times {len(found)} of the {len(ports)} ports of {label} ({side})")
+                    checked.append(min(found) * scale)
             rows.append([kit, corner, label, direction, budget, *figures, early, late,
-                         setup_margin, hold_margin, unit])
+                         setup_margin, hold_margin, checked, unit])
     return rows, failed
 
 
 def main():
-    if len(sys.argv) < 3 or len(sys.argv) % 2 == 0:
-        sys.exit("usage: scripts/port_timing.py KIT VIEWS [KIT VIEWS]")
+    # KIT VIEWS, or KIT VIEWS TIMING with sign-off's timing folder of mode func
+    arguments = sys.argv[1:]
+    levels = []
+    while arguments:
+        if len(arguments) >= 3 and Path(arguments[2]).is_dir():
+            levels.append((arguments[0], Path(arguments[1]), Path(arguments[2])))
+            arguments = arguments[3:]
+        elif len(arguments) >= 2 and (len(arguments) == 2 or not Path(arguments[2]).exists()):
+            levels.append((arguments[0], Path(arguments[1]), None))
+            arguments = arguments[2:]
+        else:
+            sys.exit("usage: scripts/port_timing.py KIT VIEWS [TIMING] [KIT VIEWS [TIMING]]")
+    with_signoff = any(timing for _, _, timing in levels)
+    if with_signoff and not all(timing for _, _, timing in levels):
+        sys.exit("port timing: give sign-off's timing folder for every level or for none")
     rows, failed = [], 0
-    for kit, folder in zip(sys.argv[1::2], sys.argv[2::2]):
-        found, misses = margins(kit, Path(folder))
+    for kit, folder, timing in levels:
+        found, misses = margins(kit, folder, timing)
         rows += found
         failed += misses
 
     header = ["Kit", "Corner", "Ports", "Dir", "Delay", "Setup, CQ max", "Hold, CQ min",
               "Insertion", "Setup margin", "Hold margin"]
+    if with_signoff:
+        header += ["Sign-off setup", "Sign-off hold"]
     lines = []
-    for kit, corner, label, direction, budget, high, low, early, late, setup, hold, unit in rows:
+    for kit, corner, label, direction, budget, high, low, early, late, setup, hold, checked, unit in rows:
         digits = 1 if unit.endswith("ps") else 3
         lines.append([kit, corner, label, direction, f"{budget:.{digits}f}", f"{high:.{digits}f}",
                       f"{low:.{digits}f}", f"{early:.{digits}f} to {late:.{digits}f}",
-                      f"{setup:+.{digits}f}", f"{hold:+.{digits}f}"])
+                      f"{setup:+.{digits}f}", f"{hold:+.{digits}f}"]
+                     + [f"{value:+.{digits}f}" for value in checked])
     widths = [max(len(str(row[k])) for row in [header] + lines) for k in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     print(rule)
