@@ -165,6 +165,10 @@ equal R4's own, the Liberty byte for byte. The IHP pin files were replaced
 by those of this run's final database (commit 7c88423), and ``rebuilt``
 passed 4 of 4 in the sign-off of section 3. ``doc/integration.rst`` is
 now the datasheet for the chip teams, with the IHP figures of this run.
+After the release run the same script, given sign-off's timing folders,
+set sign-off's own port-path slacks beside the model margins: they agree
+within 23 ps (ASAP7) and 0.4 ns (IHP), and a missing corner folder or a
+port without a slack row fails it.
 
 ``signoff run signoff/ortalis_asap7.toml --release`` on run R4's final
 database, at commit 42a72fa with the new views, gave SIGNOFF PASS with 29
