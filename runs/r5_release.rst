@@ -144,10 +144,10 @@ level entry selects to ``u_access/read_data``         -0.63             18
 Against run R3 the write strobes from ``access_write`` fell from -1.81 ns
 on 183 endpoints to -0.58 ns on 9, and the write-back from the estimator
 is now the bulk of the misses. Its worst path leaves ``offset_step[0]`` at
-2.21 ns, runs through the estimator's carry chain of 27 gates and four buffers to 6.23 ns,
-and then spends 1.31 ns on a 105 fF net and three fanout buffers into the
-table before the entry's flop, against a required time of 6.61 ns. The
-flow cannot shorten the carry chain. A register stage
+2.21 ns, runs through the estimator's carry chain of 27 gates and four
+buffers to 6.23 ns, and then spends 1.31 ns on a 105 fF net and three
+fanout buffers into the table before the entry's flop, against a required
+time of 6.61 ns. The flow cannot shorten the carry chain. A register stage
 between the write-back adders and the table, a schedule change in the RTL
 that needs the plan's review, is the next step.
 

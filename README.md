@@ -10,9 +10,9 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: `ortalis_asap7` SIGNOFF PASS; `ortalis_ihp` not signed off.**
-Release 1.0 is tagged `v1.0` (commit 82d9c6d, release run in run record R5).
-The RTL is frozen (section 9 of the
-specification). `make signoff` from a clean checkout gives SIGNOFF PASS on
+Release 1.0 is tagged `v1.0` (commit 82d9c6d, release run in run record
+R5). The RTL is frozen (section 9 of the specification). `make signoff`
+from a clean checkout gives SIGNOFF PASS on
 `ortalis_asap7`: 29 checks under the release bars, among them the
 comparison with the specification's locked limits and the committed
 pin-order files, setup +6.0 ps and hold +8.0 ps, routing, DRC and LVS
@@ -120,11 +120,11 @@ placement on both kits, then `signoff run --early` on each placed database,
 the floorplan and scan check, the slice placement check, the scan shift
 simulation on both placed netlists with its failing-netlist check, the clock
 report's failure on a database without a clock tree, and the Icarus
-four-state check, and ends with a line of passed and failed counts. It took 15 min 11 s
-in a clean clone with an empty home on 15 cores at commit 82d9c6d (17 of 17
-steps passed). The two function runs go one
-after the other, because run side by side the mutation check once failed to
-start a bench script ("Text file busy").
+four-state check, and ends with a line of passed and failed counts. It took
+15 min 11 s in a clean clone with an empty home on 15 cores at commit
+82d9c6d (17 of 17 steps passed). The two function runs go one after the
+other, because run side by side the mutation check once failed to start a
+bench script ("Text file busy").
 
 | Command | Effect |
 |---|---|
