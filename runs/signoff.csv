@@ -16,16 +16,16 @@ ortalis_asap7,timed_endpoints,22104
 ortalis_asap7,wire_length_um,217798
 ortalis_ihp,bench_latency_cycles,12
 ortalis_ihp,bench_samples_per_cycle,1
-ortalis_ihp,cell_area_um2,827490
+ortalis_ihp,cell_area_um2,868934
 ortalis_ihp,core_area_um2,1.21034e+06
 ortalis_ihp,die_area_um2,1.24933e+06
-ortalis_ihp,excepted_endpoints,6977
+ortalis_ihp,excepted_endpoints,6981
 ortalis_ihp,exceptions,12
-ortalis_ihp,hold_slack_ns,0.100203
+ortalis_ihp,hold_slack_ns,0.085012
 ortalis_ihp,max_delays_ns,65.464
 ortalis_ihp,period_ns,5.464
-ortalis_ihp,power_mw,72.6722
-ortalis_ihp,setup_slack_ns,-0.93789
-ortalis_ihp,synth_cells,41060
-ortalis_ihp,timed_endpoints,22084
-ortalis_ihp,wire_length_um,2.52392e+06
+ortalis_ihp,power_mw,81.8042
+ortalis_ihp,setup_slack_ns,0.074458
+ortalis_ihp,synth_cells,47142
+ortalis_ihp,timed_endpoints,22752
+ortalis_ihp,wire_length_um,2.74387e+06
