@@ -54,6 +54,8 @@ T10 ihp   a6767ae 8    grt       -1.00 ns -1.3 ns   +0.09 ns 0        n/a 761,79
 R6  ihp   72f51ec 8    grt       +0.18 ns 0         +0.10 ns 0        n/a 776,268 um2
 R6  ihp   5740062 8    sign-off  +0.00 ns 0         +0.10 ns 0        no  864,852 um2
 R6  ihp   12b8989 8    grt       +0.13 ns 0         +0.10 ns 0        n/a 776,268 um2
+R7  ihp   c3b3d08 8    grt       +0.09 ns 0         +0.10 ns 0        n/a 776,268 um2
+R7  ihp   c3b3d08 8    sign-off  +0.07 ns 0         +0.09 ns 0        no  868,934 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -82,5 +84,7 @@ Record                       Subject
 ``r6_closure.rst``           IHP synthesis without the generic ABC pass,
                              repair margins, clock classes, trials T7 to
                              T10, the configuration read stage, shared tie
-                             cells, rebuild of both levels, release 1.1
+                             cells, rebuild of both levels
+``r7_release.rst``           clean rebuild of both levels on the revised
+                             RTL, record and release 1.1
 ============================ ================================================

@@ -1,0 +1,124 @@
+.. ------------------------------------------------------------------
+.. r7_release.rst  Clean rebuild of both levels, record, release 1.1
+.. ------------------------------------------------------------------
+
+=====================================================
+Run R7: Clean Rebuild of Both Levels and Release 1.1
+=====================================================
+
+Run R7 built both levels of the revised RTL (commit ee42a00, frozen in
+section 9 of the specification) from synthesis to GDS in a clean clone of
+commit c3b3d08 whose build folder started empty, ran ``make signoff`` with
+``RECORD=1`` on each level, and then the release run. The flow inputs of
+c3b3d08 equal those of 133afac (the commits after it change only documents).
+ASAP7 ran with 8 threads and IHP with 5, side by side. Figures are at the
+slow corner in mode ``func`` unless a line says otherwise.
+
+1 IHP build
+===========
+
+=========================== ==========================================
+Stage                       Figure (log of the stage)
+=========================== ==========================================
+synthesis                   34 s, 47,142 cells by sign-off's count
+placement                   378 s, setup +0.04 ns, TNS 0
+clock tree                  112 s, setup +0.03 ns, hold +0.10 ns
+global route                728 s, setup +0.094 ns after repair (620
+                            resized, 232 inserted), overflow 0, 34.3% of
+                            Metal2 to Metal5 used
+detailed route              4,137 s on 5 threads; passes left 26,933,
+                            14,887, 14,011, 635, 6 and no violation; two
+                            antenna rounds then 571, 42, 36, 0 and 47, 0
+ECO                         566 s; its own extraction read setup -0.05
+                            ns and hold +0.08 ns, it resized 2 cells,
+                            routed 28 nets again (70, 42, 28, 0
+                            violations) and then read +0.07 ns
+final database and GDS      154 s
+=========================== ==========================================
+
+2 IHP sign-off
+==============
+
+``LEVELS=ihp RECORD=1 NUM_CORES=5 make signoff`` on that build passed every
+own check and ``signoff run``:
+
+.. code-block:: text
+
+   PASS  final_ihp
+   PASS  floorplan_ihp
+   PASS  slices_ihp
+   PASS  clocks_ihp
+   PASS  scan_ihp
+   PASS  views_ihp
+   PASS  xcheck
+   SIGNOFF PASS ortalis_ihp: 28 passed; not applicable: lock, frozen, macros, levels, faults, record
+   PASS  signoff_ihp
+   8 passed, 0 failed
+
+Lines of ``signoff run`` (from ``build/signoff_logs/signoff_ihp.txt``):
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 105 s
+   PASS  mutants      2 of 2 items passed, 214 s
+         note: survivor 99 (control): rtl/ortalis_schedule.sv:111: bit 4 of the value after 'if (reset) begin' stuck at 0, in the logic of u_schedule.remaining (Yosys's $mux, pin Y, bit 4 of 5)
+         note: survivor 103 (control): rtl/ortalis_correct.sv:316: u_access.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of u_correct.sum_valid
+   PASS  routing      6 of 6 items passed, 306 s
+   PASS  ir           2 of 2 items passed, 318 s
+   PASS  lvs          8 of 8 items passed, 415 s
+   PASS  drc          3 of 3 items passed, 1234 s
+         note: density was not checked
+
+Its figures, which ``--record`` wrote to ``runs/signoff.csv``:
+
+============================== ===================== =====================
+Figure                         Release 1.0 (run R5)  Run R7
+============================== ===================== =====================
+setup, slow                    -0.938 ns             +0.074 ns
+worst setup path               write-back            ``reference_index[0]``
+                                                     to ``level_read[13]``
+hold, fast                     +0.100 ns             +0.085 ns
+synthesized cells              41,060                47,142
+cell area                      827,490 um2           868,934 um2
+utilization                    68.3%                 71.8%
+wire                           2.52 m                2.74 m
+power (workload, typical)      72.67 mW              81.80 mW
+IR drop, VDD and VSS           0.13%, 0.12%          0.143%, 0.123%
+clock-pin slew, typical        57 ps                 35.5 ps
+port skew, core_clk            n/a                   0.045 ns
+DRC, LVS                       clean                 clean
+============================== ===================== =====================
+
+The own checks on the final database: utilization 71.8% of the core
+(57% to 73%), regions west 73.0%, array 74.8%, east 26.6%, 94 signal pins on
+their sides, chains 7 x 776 to 777 and 145 (within 0.13%), 5,580 of 5,580
+scan flops on chains, 1,472 slice registers with a worst move of 0.000 um
+against two rows, the scan shift simulation of every chain, the four-state
+check (1,337 core and 475 fabric cycles). ``make views`` wrote 15 files with
+``SYMMETRY X``, the port arcs had every margin at least 0, and the parent
+check passed (94 of 94 pins reached without overflow, setup +1.417 ns and
+hold +0.237 ns at slow, +2.195 ns and +0.069 ns at fast).
+
+``make clock-report`` (sign-off's capacitance factor at slow and fast):
+
+======= ======= ======== ======== ========= ======== ===========
+Clock   Corner  Earliest Mean     Insertion Skew     Target skew
+======= ======= ======== ======== ========= ======== ===========
+core    slow    1.719 ns 1.803 ns 2.016 ns  0.202 ns 0.273 ns
+core    typical 1.080 ns 1.132 ns 1.259 ns  0.120 ns 0.273 ns
+core    fast    0.714 ns 0.750 ns 0.838 ns  0.084 ns 0.273 ns
+fabric  slow    0.588 ns 0.604 ns 0.653 ns  0.035 ns 1.000 ns
+fabric  typical 0.363 ns 0.379 ns 0.419 ns  0.036 ns 1.000 ns
+fabric  fast    0.233 ns 0.249 ns 0.283 ns  0.037 ns 1.000 ns
+======= ======= ======== ======== ========= ======== ===========
+
+By class at slow, the ungated registers arrive at 1.801 ns on average and
+those behind the gates of ``u_correct``, ``u_estimate``, ``u_schedule`` and
+``u_update`` at 1.792 to 1.809 ns, so the gated trees are balanced against
+the ungated one within 0.01 ns on average (release 1.0: 1.60 against 1.75
+to 1.78 ns).
+
+The remaining worst path is the same class as in run R6: the reference
+index through its fanout buffers and the level table's read tree to
+``level_read``. It meets by 0.074 ns.

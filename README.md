@@ -10,8 +10,9 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: release 1.0 (commit 82d9c6d) has `ortalis_asap7` SIGNOFF PASS
-and `ortalis_ihp` not signed off. Release 1.1 is in progress: its RTL
-(commit ee42a00) is not yet signed off on either level.**
+and `ortalis_ihp` not signed off. Release 1.1 is in progress: on its RTL
+(commit ee42a00), `ortalis_ihp` has SIGNOFF PASS (run R7); `ortalis_asap7`
+is being built and has not been signed off.**
 
 Release 1.0 is commit 82d9c6d (release run in run record R5). There
 `make signoff` from a clean checkout gave SIGNOFF PASS on `ortalis_asap7`
@@ -23,20 +24,17 @@ specification): a register stage on the configuration read (commit ee42a00,
 reviewed in `doc/design_review.rst` section 5, with an extra bench for its
 finding R2). The IHP flow now keeps prefix adders in synthesis, holds design
 repair to a fifth of the Liberty slew and capacitance limits, shares tie
-cells, and sizes for setup in its ECO (run record R6). On the revised RTL,
-an IHP build of commit 5740062 passed 28 of sign-off's checks, setup
-+0.00005 ns and hold +0.099 ns at the slow and fast corners among them,
-DRC, LVS and IR drop (0.17%) clean, and failed one: its pins had moved from
-the committed pin-order files, because the pin placer follows the
-placement. Since commit 12b8989 the flow places every pin at its committed
-place ahead of global placement, and since 4ea7701 the IHP west region
-reaches past the committed north pins; both levels are being rebuilt on
-commit 133afac (the ASAP7 from the floorplan of 4ea7701, whose ASAP7 inputs
-are the same); neither rebuild has
-been signed off yet, so no level of release 1.1 is signed off. `tb/pending`
-holds no row, since no sign-off has run on the databases of that commit;
-the open items are listed under "Closed and open" below. The views of release 1.0 and the datasheet
-`doc/integration.rst` describe the release 1.0 databases.
+cells, sizes for setup in its ECO, places every pin at its committed
+pin-order file and spreads its placement within the fences (run record R6).
+Run R7 (record `runs/r7_release.rst`) built both levels of commit c3b3d08 in
+a clean clone whose build folder started empty. `LEVELS=ihp RECORD=1 make
+signoff` there gave SIGNOFF PASS on `ortalis_ihp` with 28 checks: setup
++0.074 ns at the slow corner, hold +0.085 ns at the fast corner, DRC and LVS
+clean, IR drop 0.14%, the pin-order files unchanged, and every own check
+passed. The ASAP7 level of that build is in its detailed route; it has not
+been signed off, and the release run has not been made. The views of
+release 1.0 and the datasheet `doc/integration.rst` describe the release 1.0
+databases; `doc/images/ortalis_ihp_*.png` show the IHP block of run R7.
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
 
@@ -47,7 +45,7 @@ tables as arrays at the west edge, the predictor's tap bands in the middle,
 the output strip at the east edge) and `doc/images/ortalis_asap7_congestion.png`
 its global-route usage per layer. `doc/images/ortalis_ihp_placed.png`,
 `ortalis_ihp_congestion.png` and `ortalis_ihp_routed.png` show the IHP
-block of run R5 in the same way.
+block of run R7 in the same way.
 
 ## Targets and results of release 1.0
 
