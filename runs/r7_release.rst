@@ -122,3 +122,107 @@ to 1.78 ns).
 The remaining worst path is the same class as in run R6: the reference
 index through its fanout buffers and the level table's read tree to
 ``level_read``. It meets by 0.074 ns.
+
+3 ASAP7 build
+=============
+
+=========================== ==========================================
+Stage                       Figure (log of the stage)
+=========================== ==========================================
+synthesis                   75 s, 40,608 cells by sign-off's count
+placement                   368 s, setup -32.6 ps with ideal clocks
+clock tree                  141 s, setup +12.0 ps, hold +16.9 ps
+global route                389 s, setup +10.3 ps after repair, 62 hold
+                            buffers, overflow 0, 30.2% of M2 to M7 used
+detailed route              11,017 s on 8 threads (peak 35.6 GB); 19
+                            passes left 19,220, 5,542, 5,264, 396, 72,
+                            27, 25, 24, 24, 4, 4, 3, 3, 3, 3, 1, 1, 1 and
+                            no violation; the last 24 were M3 spacing and
+                            shorts against the VDD and VSS via stacks of
+                            the M2 to M5 connection
+ECO                         3,285 s; its own extraction read setup -7.27
+                            ps and hold +17.76 ps; it inserted 20
+                            buffers in 10 nets for slew, sized 27 setup
+                            endpoints, inserted 102 hold buffers, routed
+                            232 nets again (1,263, 733, 717, 18, 0
+                            violations) and then read +0.30 ps by wire
+                            load on the changed nets
+final database and GDS      132 s
+=========================== ==========================================
+
+4 ASAP7 sign-off: the level is not signed off
+==============================================
+
+``signoff run signoff/ortalis_asap7.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` on that
+build (the groups that carry the recorded figures) failed on slack alone:
+
+.. code-block:: text
+
+   FAIL  slack        25 of 30 items passed, 86 s
+         fail setup/func/SS: -0.022074 ns (at least 0), u_reset_core/delayed_n$_DFF_P_/QN to u_correct/g_entry[28].offset_entry[2]$_SDFFE_PP0P_/D; 40 of 11327 endpoints miss, by 0.4134 ns in all
+         fail hold/func/TT: -0.00098 ns (at least 0), u_estimate/g_entry[29].entry_select$_DFF_P_/QN to u_estimate/g_entry[30].level_entry[9]$_DFF_P_/SI; 1 of 11322 endpoints miss, by 0.00098 ns in all
+         fail hold/func/FF: -0.004737 ns (at least 0), u_estimate/g_entry[29].entry_select$_DFF_P_/QN to u_estimate/g_entry[30].level_entry[9]$_DFF_P_/SI; 1 of 11322 endpoints miss, by 0.004737 ns in all
+   figures: ... cell_area_um2=6046.1 wire_length_um=2.2172e+05 power_mw=17.035 period_ns=0.8888 setup_slack_ns=-0.022074 hold_slack_ns=-0.004737 ...
+
+The other groups of that run passed (placement, bench, size, power,
+exceptions, constrained, routing with no router violation). Its figures
+were not committed to ``runs/signoff.csv``, which keeps the ASAP7 rows of
+release 1.0, and the item stands in ``tb/pending``. The rest of sign-off
+(DRC, LVS, equivalence, clocks, electrical, the own checks) was not run on
+this build.
+
+Setup. The 40 endpoints are the synchronous-reset inputs of the segment
+table. The path runs from ``u_reset_core/delayed_n`` through 15 buffers of
+the placement's design repair in series (``wire6505``, ``load_slew6504``
+down to ``u_correct/load_slew6339``, 14 to 89 loads each, 0.63 ns) to an
+``OA211x2`` at each entry, launched from the ungated tree behind its two
+delay buffers (0.259 ns) and captured behind an entry's clock gate (0.216
+ns). The chain was already in the routed database before the ECO. ``make
+correlate KIT=asap7`` on the final database read the same miss with the
+flow's own extraction and sign-off's capacitance factor (extracted -22.074
+ps, TNS -413.4 ps; global route +11.0 ps, placement +29.4 ps), so
+extraction agrees with sign-off and global-route estimates read this path
+about 33 ps better than extraction.
+
+Hold. With the ECO's own input parasitics on the routed database,
+``entry_select`` of entry 29 drove 20 loads (23.3 fF, 65.9 ps) and its
+scan path to entry 30's ``SI`` met hold by 33.3 ps at the fast corner. In
+the final database it drives 4 loads (3.4 fF, 35.9 ps) and the same path
+misses by 4.7 ps: the ECO's design repair had moved 16 of its loads onto new
+buffers, and the ECO timed the driver's net on its old extracted parasitics,
+so its hold repair saw nothing to fix there.
+
+5 Attempts stopped
+==================
+
+* The first release try of IHP (``RELEASE=1 LEVELS=ihp make signoff``) ran
+  beside the ASAP7 detailed route, whose router held 35 GB in its stubborn
+  passes. The kernel's OOM killer ended one of sign-off's OpenROAD sessions
+  (6.3 GB) at 46 of 47 GB in use; the run was stopped by hand and its result
+  discarded. The sign-off processes had been started with an OOM score
+  adjustment of 1000, so the router was not the one ended.
+* A trial ECO with ``ECO_SETUP_MARGIN_asap7=20`` and ``HOLD_SLACK_MARGIN=30``
+  (not committed) found 3,599 hold endpoints under its margin and 154 setup
+  endpoints, and was stopped before its repair finished: such a margin
+  buffers most of the block for one path, and the ECO would still read the
+  one hold miss on the stale parasitics.
+
+6 IHP under the release bars
+============================
+
+``RELEASE=1 LEVELS=ihp make signoff`` on the same IHP build, at commit
+07783bf (whose flow inputs equal those of c3b3d08; it adds the IHP record
+and documents), ran alone on the ASAP7 ECO's 17 GB and passed:
+
+.. code-block:: text
+
+   PASS  final_ihp, floorplan_ihp, slices_ihp, clocks_ihp, scan_ihp, views_ihp, xcheck
+   PASS  drc          3 of 3 items passed, 442 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ortalis_ihp: 29 passed; not applicable: lock, frozen, macros, levels, faults
+
+This is not the release run of release 1.1, which needs both levels from one
+commit; it shows that the IHP level of the revised RTL passes the release
+bars and reproduces its record.

@@ -56,6 +56,8 @@ R6  ihp   5740062 8    sign-off  +0.00 ns 0         +0.10 ns 0        no  864,85
 R6  ihp   12b8989 8    grt       +0.13 ns 0         +0.10 ns 0        n/a 776,268 um2
 R7  ihp   c3b3d08 8    grt       +0.09 ns 0         +0.10 ns 0        n/a 776,268 um2
 R7  ihp   c3b3d08 8    sign-off  +0.07 ns 0         +0.09 ns 0        no  868,934 um2
+R7  asap7 c3b3d08 8    grt       +10.3 ps 0         +16.9 ps 0        n/a 5,600 um2
+R7  asap7 c3b3d08 8    sign-off  -22.1 ps -413 ps   -4.7 ps  0        n/a 6,046 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The

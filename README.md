@@ -10,9 +10,10 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 at 183 MHz.
 
 **Status: release 1.0 (commit 82d9c6d) has `ortalis_asap7` SIGNOFF PASS
-and `ortalis_ihp` not signed off. Release 1.1 is in progress: on its RTL
-(commit ee42a00), `ortalis_ihp` has SIGNOFF PASS (run R7); `ortalis_asap7`
-is being built and has not been signed off.**
+and `ortalis_ihp` not signed off. Release 1.1 is not made: on its RTL
+(commit ee42a00), `ortalis_ihp` has SIGNOFF PASS (run R7), and
+`ortalis_asap7` misses setup by 22.1 ps and hold by 4.7 ps (run R7, listed
+in `tb/pending`).**
 
 Release 1.0 is commit 82d9c6d (release run in run record R5). There
 `make signoff` from a clean checkout gave SIGNOFF PASS on `ortalis_asap7`
@@ -27,13 +28,24 @@ repair to a fifth of the Liberty slew and capacitance limits, shares tie
 cells, sizes for setup in its ECO, places every pin at its committed
 pin-order file and spreads its placement within the fences (run record R6).
 Run R7 (record `runs/r7_release.rst`) built both levels of commit c3b3d08 in
-a clean clone whose build folder started empty. `LEVELS=ihp RECORD=1 make
-signoff` there gave SIGNOFF PASS on `ortalis_ihp` with 28 checks: setup
-+0.074 ns at the slow corner, hold +0.085 ns at the fast corner, DRC and LVS
-clean, IR drop 0.14%, the pin-order files unchanged, and every own check
-passed. The ASAP7 level of that build is in its detailed route; it has not
-been signed off, and the release run has not been made. The views of
-release 1.0 and the datasheet `doc/integration.rst` describe the release 1.0
+a clean clone whose build folder started empty:
+
+* `LEVELS=ihp RECORD=1 make signoff` gave SIGNOFF PASS on `ortalis_ihp`
+  with 28 checks: setup +0.074 ns at the slow corner, hold +0.085 ns at the
+  fast corner, DRC and LVS clean, IR drop 0.14%, the pin-order files
+  unchanged, and every own check passed. `RELEASE=1 LEVELS=ihp make signoff`
+  on the same build at commit 07783bf passed 29 checks under the release
+  bars with its record 17 of 17.
+* On `ortalis_asap7`, `signoff run` of the groups that carry the recorded
+  figures failed on slack alone: setup -22.1 ps on 40 synchronous-reset
+  endpoints of the segment table (a series chain of 15 repair buffers on the
+  reset net), and hold -4.7 ps at the fast corner on one scan path, which
+  the ECO had timed on parasitics from before its own buffering. The rest of
+  sign-off was not run on that build. The ASAP7 rows of `runs/signoff.csv`
+  are still those of release 1.0.
+
+So the release run of release 1.1 has not been made. The views of release
+1.0 and the datasheet `doc/integration.rst` describe the release 1.0
 databases; `doc/images/ortalis_ihp_*.png` show the IHP block of run R7.
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
@@ -109,13 +121,14 @@ and `make views` reads each level's abstract and models into a small parent
 
 Open for release 1.1:
 
-* Both levels on commit 133afac: the rebuild from the floorplan with the
-  committed pins, `make signoff` on both levels, the record
-  (`RECORD=1`) and the release run (`RELEASE=1`) from a clean clone. The
-  ASAP7 level of the revised RTL has not been through sign-off at all; its
-  build takes about four hours.
-* The views, the datasheet's figures and the pictures still describe the
-  release 1.0 databases.
+* `ortalis_asap7` on the revised RTL (run R7, `tb/pending`): setup -22.1 ps
+  on the reset tree into the segment table, hold -4.7 ps at the fast corner
+  on one scan path. Then the ASAP7 record (`RECORD=1`) and the release run
+  (`RELEASE=1 make signoff`) of both levels from one commit in a clean clone.
+  The ASAP7 build takes about 4 h 20 min (detailed route 3 h 4 min on 8
+  threads, ECO 55 min).
+* The views, the datasheet's figures and the ASAP7 pictures still describe
+  the release 1.0 databases.
 * Found by the review of the read stage and left for the next RTL change,
   since any change to `rtl/` rebuilds both levels: a comment in
   `ortalis_access.sv` that places the acknowledge a cycle late (R4), and 83
@@ -123,7 +136,11 @@ Open for release 1.1:
 * `scripts/size_core.tcl` still counts a tie cell per tied pin in its
   estimate, although the IHP floorplan now shares them by eight.
 * The clock paths of the write-back share no trunk (reconvergence pessimism
-  0.000), which costs about 0.15 ns of derate; no shared trunk was tried.
+  0.000), which costs about 0.15 ns of derate on IHP; no shared trunk was
+  tried.
+* Sign-off of one level beside the ASAP7 detailed route ran out of memory
+  (run record R7): run sign-off after the ASAP7 route, or with fewer
+  threads beside it.
 
 ## Changes after release
 
