@@ -71,7 +71,8 @@ GRT_INPUTS    = $(STAMPS)/cts flow/common/route.mk flow/$(KIT)/route.mk \
                 $(wildcard flow/$(KIT)/grt_layers.tcl)
 ROUTE_INPUTS  = $(STAMPS)/grt
 ECO_INPUTS    = $(STAMPS)/route flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/extract_rc.tcl flow/common/clock_split.tcl
-FINAL_INPUTS  = $(STAMPS)/eco $(wildcard flow/$(KIT)/final_rc.tcl)
+ECO2_INPUTS   = $(STAMPS)/eco flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/extract_rc.tcl
+FINAL_INPUTS  = $(STAMPS)/$(if $(filter 1,$(ECO2_$(KIT))),eco2,eco) $(wildcard flow/$(KIT)/final_rc.tcl)
 
 # stage NAME, input files, commands, settings of this stage alone
 define stage
@@ -88,7 +89,7 @@ define stage
 	fi
 endef
 
-.PHONY: all yosys synth synth-timing floorplan place cts grt route eco final check check-slices clock-report clock-report-fails correlate pictures ci signoff clean
+.PHONY: all yosys synth synth-timing floorplan place cts grt route eco eco2 final check check-slices clock-report clock-report-fails correlate pictures ci signoff clean
 all: final
 
 # ------------------------------------------------------------------------------
@@ -213,12 +214,37 @@ eco: route
 	$(call stage,eco,$(ECO_INPUTS),\
 	    mkdir -p $(FINAL) && cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL)/ && \
 	    $(ORFS_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract && \
-	    $(ORFS_ECO) $(ECO_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(ECO_ARGS))
+	    $(ORFS_ECO) $(ECO_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    cp $(FINAL)/5_route.odb $(FINAL)/5_4_eco.odb && cp $(FINAL)/5_route.sdc $(FINAL)/5_4_eco.sdc,$(ECO_ARGS))
+
+# A second ECO round (ECO2_<kit> = 1) on the first round's routed result,
+# with parasitics extracted from it. The first round times the nets that its
+# repair_design changes on their old parasitics: on ASAP7 in run R7 it took
+# 16 of the 20 loads of u_estimate/g_entry[29].entry_select onto new
+# buffers, read its scan path to g_entry[30].level_entry[9]/SI with the old
+# 23 fF (+33.3 ps of hold) and left it at -4.7 ps at the fast corner, and
+# sign-off read setup -22.1 ps on the reset tree, as did the flow's own
+# extraction of the final database (make correlate). The second round sizes
+# and repairs hold only, on fresh extraction, and starts each time from the
+# first round's saved database (5_4_eco.odb).
+ECO2_asap7 ?= 1
+ECO2_ihp   ?= 0
+ECO2_SETUP_MARGIN_asap7 ?= 5
+ECO2_ARGS = ECO_SETUP=1 ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN_$(KIT)) ECO_REPAIR_DESIGN=0 ECO_DONT_USE="" \
+            ECO_CLOCK_FANOUT=0 ECO_REROUTE=0 DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
+
+eco2: eco
+ifeq ($(ECO2_$(KIT)),1)
+	$(call stage,eco2,$(ECO2_INPUTS),\
+	    cp $(FINAL)/5_4_eco.odb $(FINAL)/5_route.odb && cp $(FINAL)/5_4_eco.sdc $(FINAL)/5_route.sdc && \
+	    $(ORFS_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract && \
+	    $(ORFS_ECO) $(ECO2_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2,$(ECO2_ARGS))
+endif
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
 # ------------------------------------------------------------------------------
-final: eco
+final: eco2
 	$(call stage,final,$(FINAL_INPUTS),\
 	    $(ORFS_ECO) do-finish && $(ORFS_ECO) do-gds)
 

@@ -226,3 +226,41 @@ and documents), ran alone on the ASAP7 ECO's 17 GB and passed:
 This is not the release run of release 1.1, which needs both levels from one
 commit; it shows that the IHP level of the revised RTL passes the release
 bars and reproduces its record.
+
+7 Second ECO round on ASAP7
+===========================
+
+Both misses of section 4 are read exactly by the flow's own extraction of
+the ECO's result, so a second ECO round on that result can see them, where
+the first round could not (its design repair rebuffered nets that it then
+timed on their old parasitics). Stage ``eco2`` (``ECO2_asap7 = 1``, IHP 0)
+copies the first round's saved database (``5_4_eco.odb``, which the ``eco``
+stage now keeps), extracts it, and runs ``flow/common/eco.tcl`` again without
+design repair, with setup sizing to a margin of 5 ps and hold repair to the
+flow's 20 ps. The IHP stamps are unchanged by it (``make final KIT=ihp``:
+every stage up to date).
+
+On the R7 ASAP7 build (a copy of its build folder, so that the stamps hold),
+the round read the misses as sign-off did and repaired them in its own
+view:
+
+.. code-block:: text
+
+   eco: extracted parasitics
+   worst slack max -22.07
+   worst slack min -4.74
+   tns max -413.37
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0043] Swapped pins on 3 instances.
+   [INFO RSZ-0046] Found 8 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0970] eco: 18 nets routed again
+   eco: after repair, changed nets by wire load
+   worst slack max 6.77
+   worst slack min 20.01
+
+Its detailed route of the 18 nets left 499 violations after the first
+pass, since the router checks the whole block again; the first round's
+route had left 1,263 there and taken 55 minutes to none. The first round's
+pin swaps (5) did not break the layout: ``signoff run --only lvs,drc`` on
+the first round's final database passed both (LVS 72 s, DRC 214 s).

@@ -181,7 +181,7 @@ bench script ("Text file busy").
 | Command | Effect |
 |---|---|
 | `make place KIT=asap7` | synthesis, floorplan, scan swap, placement, stitching (also `KIT=ihp`) |
-| `make final KIT=asap7` | clock tree, routing, ECO on the routed database, final database and GDS |
+| `make final KIT=asap7` | clock tree, routing, ECO on the routed database (on ASAP7 a second ECO round, `eco2`, on parasitics extracted from the first round's result), final database and GDS |
 | `make signoff` | both levels to GDS, the own checks below, and `signoff run` on each level (`LEVELS=ihp` for one; `NUM_CORES_asap7=8 NUM_CORES_ihp=6` for threads by level; `RECORD=1` has `signoff run --record` write `runs/signoff.csv`, `RELEASE=1` applies the release bars with `--release` and compares the figures with that file, so it runs without `RECORD=1`) |
 | `make views KIT=asap7` | LEF, Liberty per corner, GDS, netlist, SPEF, SDC of modes `func` and `shift` and pin-order files in `build/asap7/views/`, then the Liberty port arcs against the SDC (`scripts/port_timing.py`); the committed pin-order files are in `views/` |
 | `make clock-report KIT=asap7` | clock skew and insertion delay at three corners against their targets |
