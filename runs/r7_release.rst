@@ -264,3 +264,27 @@ pass, since the router checks the whole block again; the first round's
 route had left 1,263 there and taken 55 minutes to none. The first round's
 pin swaps (5) did not break the layout: ``signoff run --only lvs,drc`` on
 the first round's final database passed both (LVS 72 s, DRC 214 s).
+
+The route then needed five passes (499, 413, 407, 3, 0 violations; stage
+``eco2`` 3,031 s), and the final database 143 s. ``signoff run --only
+slack,routing`` on it:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 84 s
+         fail setup/func/SS: -0.013001 ns (at least 0), u_reset_core/delayed_n$_DFF_P_/QN to u_correct/g_entry[28].offset_entry[3]$_SDFFE_PP0P_/D; 32 of 11327 endpoints miss, by 0.2318 ns in all
+   PASS  routing      6 of 6 items passed, 187 s
+   figures: wire_length_um=2.2173e+05 period_ns=0.8888 setup_slack_ns=-0.013001 hold_slack_ns=0.020013
+
+Hold is met at every corner (+20.0 ps), and the setup miss fell from -22.1
+ps on 40 endpoints to -13.0 ps on 32. The round had read +6.77 ps after its
+pin swaps: a swapped pin keeps the net's extracted parasitics of the old
+pin, so the round's view of those paths was about 20 ps kinder than the
+extraction after routing. The rest of sign-off was not run on this
+database, and ``make signoff`` has not been run on commit 64521ff.
+
+What stays: the reset net's 15 repair buffers in series (0.63 ns from
+``delayed_n`` to the entries) is the structure behind the setup miss, and no
+ECO sizing removes it. The next attempt should give the reset net a
+balanced tree at placement (or one copy of ``delayed_n`` for each unit), and
+the ECO rounds should not swap pins on parasitics that they cannot update.

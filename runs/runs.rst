@@ -58,6 +58,7 @@ R7  ihp   c3b3d08 8    grt       +0.09 ns 0         +0.10 ns 0        n/a 776,26
 R7  ihp   c3b3d08 8    sign-off  +0.07 ns 0         +0.09 ns 0        no  868,934 um2
 R7  asap7 c3b3d08 8    grt       +10.3 ps 0         +16.9 ps 0        n/a 5,600 um2
 R7  asap7 c3b3d08 8    sign-off  -22.1 ps -413 ps   -4.7 ps  0        n/a 6,046 um2
+R7  asap7 64521ff 8    sign-off  -13.0 ps -232 ps   +20.0 ps 0        n/a n/a
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The

@@ -12,7 +12,7 @@ at 183 MHz.
 **Status: release 1.0 (commit 82d9c6d) has `ortalis_asap7` SIGNOFF PASS
 and `ortalis_ihp` not signed off. Release 1.1 is not made: on its RTL
 (commit ee42a00), `ortalis_ihp` has SIGNOFF PASS (run R7), and
-`ortalis_asap7` misses setup by 22.1 ps and hold by 4.7 ps (run R7, listed
+`ortalis_asap7` misses setup by 13.0 ps on its reset tree (run R7, listed
 in `tb/pending`).**
 
 Release 1.0 is commit 82d9c6d (release run in run record R5). There
@@ -40,8 +40,11 @@ a clean clone whose build folder started empty:
   figures failed on slack alone: setup -22.1 ps on 40 synchronous-reset
   endpoints of the segment table (a series chain of 15 repair buffers on the
   reset net), and hold -4.7 ps at the fast corner on one scan path, which
-  the ECO had timed on parasitics from before its own buffering. The rest of
-  sign-off was not run on that build. The ASAP7 rows of `runs/signoff.csv`
+  the ECO had timed on parasitics from before its own buffering. A second
+  ECO round on parasitics extracted from the first round's result (stage
+  `eco2`, commit 64521ff) met hold (+20.0 ps) and left setup at -13.0 ps on
+  32 endpoints. The rest of sign-off (DRC and LVS passed on the first
+  round's database) was not run on it. The ASAP7 rows of `runs/signoff.csv`
   are still those of release 1.0.
 
 So the release run of release 1.1 has not been made. The views of release
@@ -121,9 +124,12 @@ and `make views` reads each level's abstract and models into a small parent
 
 Open for release 1.1:
 
-* `ortalis_asap7` on the revised RTL (run R7, `tb/pending`): setup -22.1 ps
-  on the reset tree into the segment table, hold -4.7 ps at the fast corner
-  on one scan path. Then the ASAP7 record (`RECORD=1`) and the release run
+* `ortalis_asap7` on the revised RTL (run R7, `tb/pending`): setup -13.0 ps
+  on 32 endpoints after the second ECO round, on the synchronous reset from
+  `u_reset_core/delayed_n` through 15 repair buffers in series into the
+  segment table; the reset net needs a balanced tree. The ECO rounds swap
+  pins on parasitics that they cannot update (about 20 ps kinder than the
+  routed result). Then the ASAP7 record (`RECORD=1`) and the release run
   (`RELEASE=1 make signoff`) of both levels from one commit in a clean clone.
   The ASAP7 build takes about 4 h 20 min (detailed route 3 h 4 min on 8
   threads, ECO 55 min).
