@@ -72,7 +72,9 @@ GRT_INPUTS    = $(STAMPS)/cts flow/common/route.mk flow/$(KIT)/route.mk \
 ROUTE_INPUTS  = $(STAMPS)/grt
 ECO_INPUTS    = $(STAMPS)/route flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/extract_rc.tcl flow/common/clock_split.tcl
 ECO2_INPUTS   = $(STAMPS)/eco flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/extract_rc.tcl
-FINAL_INPUTS  = $(STAMPS)/$(if $(filter 1,$(ECO2_$(KIT))),eco2,eco) $(wildcard flow/$(KIT)/final_rc.tcl)
+ECO3_INPUTS   = $(STAMPS)/eco2 flow/common/eco_tree.tcl scripts/reset_tree.tcl flow/common/place_regions.tcl
+LAST_ECO      = $(if $(filter 1,$(ECO3_$(KIT))),eco3,$(if $(filter 1,$(ECO2_$(KIT))),eco2,eco))
+FINAL_INPUTS  = $(STAMPS)/$(LAST_ECO) $(wildcard flow/$(KIT)/final_rc.tcl)
 
 # stage NAME, input files, commands, settings of this stage alone
 define stage
@@ -89,7 +91,7 @@ define stage
 	fi
 endef
 
-.PHONY: all yosys synth synth-timing floorplan place cts grt route eco eco2 final check check-slices clock-report clock-report-fails correlate pictures ci signoff clean
+.PHONY: all yosys synth synth-timing floorplan place cts grt route eco eco2 eco3 final check check-slices clock-report clock-report-fails correlate pictures ci signoff clean
 all: final
 
 # ------------------------------------------------------------------------------
@@ -238,13 +240,37 @@ ifeq ($(ECO2_$(KIT)),1)
 	$(call stage,eco2,$(ECO2_INPUTS),\
 	    cp $(FINAL)/5_4_eco.odb $(FINAL)/5_route.odb && cp $(FINAL)/5_4_eco.sdc $(FINAL)/5_route.sdc && \
 	    $(ORFS_ECO) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract && \
-	    $(ORFS_ECO) $(ECO2_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2,$(ECO2_ARGS))
+	    $(ORFS_ECO) $(ECO2_ARGS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 && \
+	    cp $(FINAL)/5_route.odb $(FINAL)/5_6_eco2.odb && cp $(FINAL)/5_route.sdc $(FINAL)/5_6_eco2.sdc,$(ECO2_ARGS))
+endif
+
+# A third round (ECO3_<kit> = 1) rebuilds the reset net's repair buffers as
+# a balanced tree on the second round's result (flow/common/eco_tree.tcl,
+# scripts/reset_tree.tcl) and routes the changed nets again. On ASAP7 in run
+# R7, after the second round, sign-off read setup -13.0 ps on 32 endpoints of
+# the segment table, all at the end of core_reset: five load_slew buffers
+# in series to its inverter in u_correct, nine more behind it, 0.60 ns from
+# the reset register. With placement estimates on that database, the tree
+# of groups of 32, 8 and 4 took the worst of those paths from +112 to +316 ps.
+# The round starts each time from the second round's saved database.
+ECO3_asap7 ?= 1
+ECO3_ihp   ?= 0
+ECO3_ARGS = ECO_TREE_NET=core_reset ECO_TREE_CELL=$(ECO_TREE_CELL_$(KIT)) ECO_TREE_LEAF=32 ECO_TREE_MID=8 \
+            ECO_TREE_ROOT=4 ECO_TREE_DEPTH=4 DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
+ECO_TREE_CELL_asap7 = BUFx16f_ASAP7_75t_SL
+ECO_TREE_CELL_ihp   = sg13g2_buf_8
+
+eco3: eco2
+ifeq ($(ECO3_$(KIT)),1)
+	$(call stage,eco3,$(ECO3_INPUTS),\
+	    cp $(FINAL)/5_6_eco2.odb $(FINAL)/5_route.odb && cp $(FINAL)/5_6_eco2.sdc $(FINAL)/5_route.sdc && \
+	    $(ORFS_ECO) $(ECO3_ARGS) run RUN_SCRIPT=flow/common/eco_tree.tcl RUN_LOG_NAME_STEM=5_7_eco3,$(ECO3_ARGS))
 endif
 
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
 # ------------------------------------------------------------------------------
-final: eco2
+final: eco3
 	$(call stage,final,$(FINAL_INPUTS),\
 	    $(ORFS_ECO) do-finish && $(ORFS_ECO) do-gds)
 
