@@ -134,14 +134,19 @@ proc rt_rebuild {block net master leaf mid root min_depth prefix} {
             }
             set cx [expr {$sx / [llength $group]}]
             set cy [expr {$sy / [llength $group]}]
-            set name ${prefix}_$added
-            while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+            # A cell and a net of one name would clash in the Verilog netlist,
+            # which has one name space for both.
+            set name ${prefix}_buf_$added
+            set net_name ${prefix}_net_$added
+            while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL" ||
+                   [$block findInst $net_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
                 append name _
+                append net_name _
             }
             set inst [odb::dbInst_create $block $master $name]
             $inst setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
             $inst setPlacementStatus PLACED
-            set new_net [odb::dbNet_create $block $name]
+            set new_net [odb::dbNet_create $block $net_name]
             $new_net setSigType SIGNAL
             [rt_pin $inst out] connect $new_net
             foreach point $group {
