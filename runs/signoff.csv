@@ -1,19 +1,19 @@
 name,figure,value
 ortalis_asap7,bench_latency_cycles,12
 ortalis_asap7,bench_samples_per_cycle,1
-ortalis_asap7,cell_area_um2,5907.61
+ortalis_asap7,cell_area_um2,6062.73
 ortalis_asap7,core_area_um2,9123.84
 ortalis_asap7,die_area_um2,9572.56
-ortalis_asap7,excepted_endpoints,6977
+ortalis_asap7,excepted_endpoints,6981
 ortalis_asap7,exceptions,12
-ortalis_asap7,hold_slack_ns,0.00795
+ortalis_asap7,hold_slack_ns,0.020013
 ortalis_asap7,max_delays_ns,13.3888
 ortalis_asap7,period_ns,0.8888
-ortalis_asap7,power_mw,16.5705
-ortalis_asap7,setup_slack_ns,0.00596
-ortalis_asap7,synth_cells,39855
-ortalis_asap7,timed_endpoints,22104
-ortalis_asap7,wire_length_um,217798
+ortalis_asap7,power_mw,17.0441
+ortalis_asap7,setup_slack_ns,0.013138
+ortalis_asap7,synth_cells,40608
+ortalis_asap7,timed_endpoints,22752
+ortalis_asap7,wire_length_um,222464
 ortalis_ihp,bench_latency_cycles,12
 ortalis_ihp,bench_samples_per_cycle,1
 ortalis_ihp,cell_area_um2,868934
