@@ -30,17 +30,19 @@ names the run that produced it (``runs/runs.rst``).
 =============== ============ ====================================================
 Level           Kit          Status
 =============== ============ ====================================================
-ortalis_asap7   ASAP7        SIGNOFF PASS, runs R4 and R5 (release 1.0, commit 82d9c6d)
-ortalis_ihp     IHP SG13G2   not signed off: setup -0.94 ns at the slow
-                             corner, every other check passes (run R5)
+ortalis_asap7   ASAP7        SIGNOFF PASS, release 1.1 (commit a476876), runs R7
+                             and R8
+ortalis_ihp     IHP SG13G2   SIGNOFF PASS, release 1.1 (commit a476876), runs R7
+                             and R8
 =============== ============ ====================================================
 
-The IHP macro misses setup at the slow corner by 0.94 ns on 1,379
-internal endpoints, so it does not run at 183 MHz at that corner. Its port
-timing, clocks, power and supply figures are those of the same final
-database. This datasheet describes the databases of release 1.0. Release
-1.1 revises the RTL and the IHP flow for this item (run record R6); its
-figures replace these once both of its levels are signed off.
+This datasheet describes the databases of release 1.1: the IHP database
+of run R7, and the ASAP7 database of run R7 (with its second ECO round) with
+the reset-tree ECO round of run R8 (``runs/r8_release.rst``). The release run of commit a476876 passed both
+levels under the release bars. In release 1.0 (commit 82d9c6d) the IHP
+macro missed setup at the slow corner by 0.94 ns; release 1.1 revises the
+RTL and both flows for that item (run records R6 to R8), with the same
+ports, outline and latency.
 
 2 Outline and orientation
 =========================
@@ -52,8 +54,8 @@ are given below.
 ======= ======================== ============= ================================
 Kit     Die (width x height)     Die area      Source
 ======= ======================== ============= ================================
-ASAP7   123.758 x 77.349 um      9,572.6 um2   final database, run R4
-IHP     1,413.834 x 883.646 um   1.2493 mm2    final database, run R5
+ASAP7   123.758 x 77.349 um      9,572.6 um2   final database, run R8
+IHP     1,413.835 x 883.645 um   1.2493 mm2    final database, run R7
 ======= ======================== ============= ================================
 
 The ADC backend must face the west edge and the channelizer the east edge.
@@ -126,8 +128,9 @@ The pin-order files of both kits are committed in ``views/asap7/`` and
 ``views/ihp/``. Sign-off compares them with the files that ``make views``
 has just built (``[[rebuilt]]`` in ``signoff/NAME.toml``), so a pin that
 moves fails the ``rebuilt`` check until the committed files are copied from
-``build/KIT/views/`` again. The files come from the final databases of runs
-R4 (ASAP7) and R5 (IHP). LEF, Liberty, netlist, SPEF and GDS are not
+``build/KIT/views/`` again. The files were written from the final databases
+of runs R4 (ASAP7) and R5 (IHP), and the release run of release 1.1
+rebuilt them unchanged. LEF, Liberty, netlist, SPEF and GDS are not
 committed.
 
 3.1 Corners
@@ -204,7 +207,7 @@ The check fails on any of the following:
 * an entry of ``check_setup`` other than the reset inputs, which have only a
   maximum delay in the block's SDC too, or a negative slack.
 
-The results on the views of runs R4 (ASAP7) and R5 (IHP) are given below.
+The results on the views of the release run of release 1.1 (run R8) are given below.
 
 ========================== ======================== ==========================
 Figure                     ASAP7                    IHP
@@ -215,16 +218,19 @@ Block pins on tracks       376                      94
 Signal nets, parent pins   370                      94
 Global route               overflow 0, 14,049 um    overflow 0, 3,801 um
 Block pins reached         376                      94
-Setup, slow                +136.1 ps (adc_ref_sel)  +1.293 ns (adc_coarse)
-Hold, slow                 +76.0 ps (scan_out)      +0.151 ns (cal_data)
-Setup, fast                +290.4 ps (cal_data)     +2.283 ns (cal_data)
-Hold, fast                 +33.2 ps (adc_fine)      +0.021 ns (scan_out)
-Run time                   15 s                     1 s
+Setup, slow                +150.9 ps (adc_ref_sel)  +1.417 ns (adc_coarse)
+Hold, slow                 +66.4 ps (scan_out)      +0.237 ns (cal_data,
+                                                    scan_out)
+Setup, fast                +285.2 ps (cal_data)     +2.195 ns (cal_data)
+Hold, fast                 +29.8 ps (scan_out)      +0.069 ns (cal_data,
+                                                    scan_out)
+Run time                   13 s                     below 1 s
 ========================== ======================== ==========================
 
-The smallest slack is the hold of ``scan_out[1]`` on IHP at the fast corner.
-Its clock-to-output arc of 0.77 ns loses 0.038 ns to the 5% early derate,
-and the scan ports are not among the interfaces of section 6.3.
+The smallest slacks are the holds at the fast corner: ``scan_out[6]`` on
+ASAP7 (+29.8 ps) and ``cal_data[1]``, ``cal_data[8]``, ``scan_out[0]`` and
+``scan_out[1]`` on IHP (+0.07 ns in the report's two decimals). The scan
+ports are not among the interfaces of section 6.3.
 
 ``make parent-check-fails`` runs the check on three broken inputs, and fails
 unless the check fails on each: an abstract without the pin ``cal_valid``, an
@@ -251,7 +257,7 @@ database, so they follow the placed pins.
 The edges of the final databases are given below.
 
 ====== ===== ============ ============ =============================================
-Edge   Pins  ASAP7, R4    IHP, R5      Order
+Edge   Pins  ASAP7, R8    IHP, R7      Order
 ====== ===== ============ ============ =============================================
 west   20    M4           Metal3       ``adc_skip``, ``adc_ref_sel[0:5]``,
                                        ``adc_coarse[0:4]``, ``adc_fine[0:7]``
@@ -283,8 +289,8 @@ down to. They are listed below.
 ====== =========== ====================================================
 Kit    Layer       Straps of VDD and VSS in the final database
 ====== =========== ====================================================
-ASAP7  M9          vertical, 1.6 um wide, 22 of VDD and 23 of VSS (R4)
-IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each (R5)
+ASAP7  M9          vertical, 1.6 um wide, 22 of VDD and 23 of VSS (R8)
+IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each (R7)
 ====== =========== ====================================================
 
 The netlist has no supply pins, so the parent connects ``VDD`` and ``VSS``
@@ -309,18 +315,18 @@ late arrival, and skew is the spread of the midpoints.
 ===== ======== ======= ========= ========= ========== ========= ===
 Kit   Clock    Corner  Earliest  Mean      Insertion  Skew      Run
 ===== ======== ======= ========= ========= ========== ========= ===
-ASAP7 core_clk slow    222 ps    238 ps    273 ps     31 ps     R4
-ASAP7 core_clk typical 159 ps    172 ps    198 ps     26 ps     R4
-ASAP7 core_clk fast    124 ps    136 ps    157 ps     23 ps     R4
-ASAP7 fab_clk  slow    83 ps     85 ps     94 ps      2 ps      R4
-ASAP7 fab_clk  typical 60 ps     61 ps     68 ps      2 ps      R4
-ASAP7 fab_clk  fast    47 ps     48 ps     53 ps      3 ps      R4
-IHP   core_clk slow    1.716 ns  1.785 ns  2.047 ns   0.234 ns  R5
-IHP   core_clk typical 1.068 ns  1.117 ns  1.281 ns   0.152 ns  R5
-IHP   core_clk fast    0.694 ns  0.733 ns  0.838 ns   0.104 ns  R5
-IHP   fab_clk  slow    0.638 ns  0.645 ns  0.684 ns   0.014 ns  R5
-IHP   fab_clk  typical 0.396 ns  0.403 ns  0.430 ns   0.013 ns  R5
-IHP   fab_clk  fast    0.256 ns  0.263 ns  0.283 ns   0.013 ns  R5
+ASAP7 core_clk slow    228 ps    244 ps    283 ps     33 ps     R8
+ASAP7 core_clk typical 166 ps    177 ps    205 ps     24 ps     R8
+ASAP7 core_clk fast    131 ps    139 ps    162 ps     19 ps     R8
+ASAP7 fab_clk  slow    87 ps     89 ps     99 ps      4 ps      R8
+ASAP7 fab_clk  typical 63 ps     64 ps     72 ps      4 ps      R8
+ASAP7 fab_clk  fast    49 ps     50 ps     57 ps      4 ps      R8
+IHP   core_clk slow    1.719 ns  1.803 ns  2.016 ns   0.202 ns  R7
+IHP   core_clk typical 1.080 ns  1.132 ns  1.259 ns   0.120 ns  R7
+IHP   core_clk fast    0.714 ns  0.750 ns  0.838 ns   0.084 ns  R7
+IHP   fab_clk  slow    0.588 ns  0.604 ns  0.653 ns   0.035 ns  R7
+IHP   fab_clk  typical 0.363 ns  0.379 ns  0.419 ns   0.036 ns  R7
+IHP   fab_clk  fast    0.233 ns  0.249 ns  0.283 ns   0.037 ns  R7
 ===== ======== ======= ========= ========= ========== ========= ===
 
 The specification's targets are a skew of 44 ps and 125 ps (ASAP7) or
@@ -402,8 +408,8 @@ against the block's own timing, per kit, corner and interface. It was made
 by ``python3 scripts/port_timing.py asap7 build/asap7/views
 build/signoff/ortalis_asap7/timing/func ihp build/ihp/views
 build/signoff/ortalis_ihp/timing/func`` on the views and the sign-off
-timing of the release run (release 1.0, commit ``82d9c6d``, run record R5), whose databases are
-those of runs R4 (ASAP7) and R5 (IHP). ``make views`` prints the same table
+timing of the release run of release 1.1 (commit ``a476876``, run record R8),
+whose databases are those of runs R8 (ASAP7) and R7 (IHP). ``make views`` prints the same table
 without the two sign-off columns.
 
 ``Delay`` is the SDC's maximum port delay. For inputs the next two columns
@@ -430,48 +436,49 @@ extracted parasitics. ASAP7 times are in ps and IHP times in ns.
 ===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
 Kit   Corner Ports                         Dir Delay  Setup, CQ max Hold, CQ min Insertion      Setup margin Hold margin Sign-off setup Sign-off hold
 ===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
-asap7 slow   adc_coarse, adc_fine          in  355.0  0.5           91.8         178.7 to 222.4 +283.9       +78.9       +267.6         +64.3
-asap7 slow   adc_skip, adc_ref_sel         out 400.0  459.7         406.1        178.7 to 222.4 +180.8       +175.7      +191.3         +180.4
-asap7 slow   cal_data, cal_fill, cal_valid out 445.0  370.6         322.7        178.7 to 222.4 +224.9       +92.3       +235.0         +105.7
-asap7 slow   cfg_in_*, cfg_out_ready       in  1250.0 229.4         -29.9        61.6 to 69.3   +924.3       +83.5       +901.7         +69.8
-asap7 slow   cfg_out_*, cfg_in_ready       out 1250.0 240.1         193.4        61.6 to 69.3   +1044.6      +116.2      +1042.0        +105.4
-asap7 typ    adc_coarse, adc_fine          in  355.0  -16.0         76.9         132.7 to 165.1 +357.7       +47.8       +346.1         +39.0
-asap7 typ    adc_skip, adc_ref_sel         out 400.0  322.4         293.4        132.7 to 165.1 +272.1       +120.3      +281.7         +124.0
-asap7 typ    cal_data, cal_fill, cal_valid out 445.0  265.6         234.9        132.7 to 165.1 +283.9       +61.8       +293.1         +71.9
-asap7 typ    cfg_in_*, cfg_out_ready       in  1250.0 158.2         -13.1        46.3 to 52.1   +1012.7      +51.4       +997.1         +42.2
-asap7 typ    cfg_out_*, cfg_in_ready       out 1250.0 170.3         137.7        46.3 to 52.1   +1099.0      +77.6       +1097.3        +71.0
-asap7 fast   adc_coarse, adc_fine          in  355.0  -25.1         70.2         106.7 to 134.3 +397.5       +28.5       +390.4         +23.3
-asap7 fast   adc_skip, adc_ref_sel         out 400.0  246.1         226.5        106.7 to 134.3 +322.4       +84.2       +331.2         +89.1
-asap7 fast   cal_data, cal_fill, cal_valid out 445.0  205.7         183.8        106.7 to 134.3 +317.9       +41.5       +326.5         +51.4
-asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 122.2         -1.6         37.7 to 42.7   +1058.0      +31.3       +1046.5        +24.9
-asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 131.9         104.9        37.7 to 42.7   +1128.8      +54.2       +1127.7        +50.0
-ihp   slow   adc_coarse, adc_fine          in  2.200  0.340         0.617        1.165 to 1.386 +1.373       +0.498      +1.238         +0.388
-ihp   slow   adc_skip, adc_ref_sel         out 2.450  1.937         1.709        1.165 to 1.386 +2.077       +0.273      +1.763         +0.660
-ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.743         1.649        1.165 to 1.386 +2.022       +0.213      +2.017         +0.375
-ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.613         -0.055       0.400 to 0.414 +7.809       +0.405      +7.596         +0.349
-ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.024         0.906        0.400 to 0.414 +9.211       +0.442      +9.079         +0.492
-ihp   typ    adc_coarse, adc_fine          in  2.200  0.158         0.427        0.766 to 0.924 +2.016       +0.289      +1.979         +0.217
-ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.263         1.115        0.766 to 0.924 +2.352       +0.141      +2.201         +0.370
-ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.145         1.081        0.766 to 0.924 +2.219       +0.106      +2.239         +0.216
-ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 0.999         -0.022       0.261 to 0.274 +8.562       +0.233      +8.476         +0.192
-ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.656         0.584        0.261 to 0.274 +9.440       +0.259      +9.373         +0.286
-ihp   fast   adc_coarse, adc_fine          in  2.200  0.064         0.329        0.542 to 0.656 +2.379       +0.164      +2.381         +0.110
-ihp   fast   adc_skip, adc_ref_sel         out 2.450  0.881         0.781        0.542 to 0.656 +2.511       +0.075      +2.444         +0.219
-ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.812         0.759        0.542 to 0.656 +2.330       +0.053      +2.354         +0.136
-ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.629         0.003        0.183 to 0.196 +9.010       +0.130      +8.985         +0.100
-ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.446         0.401        0.183 to 0.196 +9.572       +0.154      +9.540         +0.171
+asap7 slow   adc_coarse, adc_fine          in  355.0  -15.9         84.4         183.7 to 231.2 +291.4       +91.3       +278.5         +76.4
+asap7 slow   adc_skip, adc_ref_sel         out 400.0  450.8         401.3        183.7 to 231.2 +194.7       +162.1      +207.2         +170.4
+asap7 slow   cal_data, cal_fill, cal_valid out 445.0  389.0         335.2        183.7 to 231.2 +211.6       +96.0       +221.6         +111.0
+asap7 slow   cfg_in_*, cfg_out_ready       in  1250.0 227.8         -24.0        62.6 to 72.0   +923.2       +78.7       +901.6         +64.6
+asap7 slow   cfg_out_*, cfg_in_ready       out 1250.0 239.2         199.2        62.6 to 72.0   +1046.5      +119.2      +1044.4        +109.6
+asap7 typ    adc_coarse, adc_fine          in  355.0  -27.2         71.7         138.3 to 172.1 +361.8       +58.6       +351.7         +46.3
+asap7 typ    adc_skip, adc_ref_sel         out 400.0  317.0         289.6        138.3 to 172.1 +283.1       +109.4      +293.7         +117.9
+asap7 typ    cal_data, cal_fill, cal_valid out 445.0  279.3         244.0        138.3 to 172.1 +275.9       +63.9       +284.6         +77.3
+asap7 typ    cfg_in_*, cfg_out_ready       in  1250.0 157.1         -6.5         47.3 to 54.5   +1011.4      +45.8       +996.8         +36.6
+asap7 typ    cfg_out_*, cfg_in_ready       out 1250.0 168.8         141.8        47.3 to 54.5   +1101.5      +79.3       +1100.2        +73.6
+asap7 fast   adc_coarse, adc_fine          in  355.0  -31.8         66.1         112.9 to 139.0 +399.6       +38.8       +393.9         +30.1
+asap7 fast   adc_skip, adc_ref_sel         out 400.0  243.1         223.0        112.9 to 139.0 +331.7       +76.0       +338.3         +82.8
+asap7 fast   cal_data, cal_fill, cal_valid out 445.0  216.6         191.1        112.9 to 139.0 +313.1       +44.1       +318.5         +54.7
+asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 119.4         3.0          38.6 to 44.9   +1058.6      +27.6       +1047.8        +21.0
+asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 129.8         108.1        38.6 to 44.9   +1131.8      +55.1       +1131.3        +51.9
+ihp   slow   adc_coarse, adc_fine          in  2.200  0.170         0.674        1.240 to 1.424 +1.506       +0.515      +1.344         +0.414
+ihp   slow   adc_skip, adc_ref_sel         out 2.450  2.146         1.895        1.240 to 1.424 +1.943       +0.421      +1.512         +0.763
+ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.993         1.781        1.240 to 1.424 +1.845       +0.307      +1.760         +0.428
+ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.470         -0.002       0.386 to 0.420 +7.945       +0.337      +7.774         +0.291
+ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.037         0.877        0.386 to 0.420 +9.184       +0.407      +9.112         +0.460
+ihp   typ    adc_coarse, adc_fine          in  2.200  0.058         0.464        0.819 to 0.939 +2.103       +0.304      +2.031         +0.228
+ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.391         1.222        0.819 to 0.939 +2.277       +0.233      +2.048         +0.434
+ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.294         1.160        0.819 to 0.939 +2.124       +0.171      +2.095         +0.244
+ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 0.905         0.008        0.248 to 0.284 +8.646       +0.189      +8.581         +0.162
+ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.675         0.559        0.248 to 0.284 +9.407       +0.225      +9.383         +0.262
+ihp   fast   adc_coarse, adc_fine          in  2.200  -0.006        0.355        0.578 to 0.664 +2.441       +0.172      +2.414         +0.117
+ihp   fast   adc_skip, adc_ref_sel         out 2.450  0.964         0.852        0.578 to 0.664 +2.463       +0.138      +2.345         +0.258
+ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.902         0.816        0.578 to 0.664 +2.274       +0.102      +2.277         +0.149
+ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.591         0.020        0.170 to 0.208 +9.036       +0.100      +9.023         +0.085
+ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.469         0.380        0.170 to 0.208 +9.536       +0.122      +9.528         +0.151
 ===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
 
 Every margin is positive, so a parent that meets the SDC's budgets meets the
 models too. The margins leave out the 5% derates that the parent will apply
-to the models' arcs. Sign-off's slacks agree with the margins within 23 ps
-(ASAP7) and 0.4 ns (IHP). Sign-off reads the input hold slack up to 15 ps
-(ASAP7) or 0.11 ns (IHP) below the model's margin. The models carry no
+to the models' arcs. Sign-off's slacks agree with the margins within 22 ps
+(ASAP7) and 0.43 ns (IHP). Sign-off reads the input hold slack up to 15 ps
+(ASAP7) or 0.10 ns (IHP) below the model's margin. The models carry no
 derates, so the parent's hold analysis of these inputs must apply its own.
 The IHP output hold margins lie below sign-off's slacks, since each margin
-takes the latest end of the insertion range. The smallest margins are the hold margins of the
-channelizer outputs at the fast corner, 41.5 ps (ASAP7) and 0.053 ns (IHP),
-where the reference register is taken at the latest end of the tree.
+takes the latest end of the insertion range. The smallest margins are hold margins at the fast
+corner: of the configuration inputs, 27.6 ps (ASAP7) and 0.100 ns (IHP),
+and of the channelizer outputs, 44.1 ps and 0.102 ns, where the reference
+register is taken at the latest end of the tree.
 
 7 Resets
 ========
@@ -580,13 +587,13 @@ parasitics at the typical corner in mode ``func``, at the periods of that
 mode.
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The figures are given below. The ASAP7 SoC carries four instances,
-66.3 mW in all.
+68.2 mW in all.
 
 ====== ========= ============ ============ =========== ========= ======= ===
 Kit    Total     Internal     Switching    Leakage     Clock     Supply  Run
 ====== ========= ============ ============ =========== ========= ======= ===
-ASAP7  16.57 mW  10.25 mW     6.28 mW      0.039 mW    3.00 mW   23.7 mA R4
-IHP    72.67 mW  50.67 mW     21.99 mW     0.012 mW    26.22 mW  60.6 mA R5
+ASAP7  17.04 mW  10.58 mW     6.42 mW      0.050 mW    3.13 mW   24.3 mA R8
+IHP    81.80 mW  54.62 mW     27.17 mW     0.013 mW    28.63 mW  68.2 mA R7
 ====== ========= ============ ============ =========== ========= ======= ===
 
 The supply current is the total power at the typical supply (0.70 V or
@@ -606,10 +613,10 @@ below.
 ====== ===== ========== ================= ========================= ===
 Kit    Rail  Limit      Block's own drop  Left for the chip's grid  Run
 ====== ===== ========== ================= ========================= ===
-ASAP7  VDD   2%, 14 mV  0.42%, 2.96 mV    1.58%, 11.0 mV            R4
-ASAP7  VSS   2%, 14 mV  0.27%, 1.90 mV    1.73%, 12.1 mV            R4
-IHP    VDD   3%, 36 mV  0.13%, 1.59 mV    2.87%, 34.4 mV            R5
-IHP    VSS   3%, 36 mV  0.12%, 1.47 mV    2.88%, 34.5 mV            R5
+ASAP7  VDD   2%, 14 mV  0.45%, 3.16 mV    1.55%, 10.8 mV            R8
+ASAP7  VSS   2%, 14 mV  0.26%, 1.81 mV    1.74%, 12.2 mV            R8
+IHP    VDD   3%, 36 mV  0.14%, 1.72 mV    2.86%, 34.3 mV            R7
+IHP    VSS   3%, 36 mV  0.12%, 1.48 mV    2.88%, 34.5 mV            R7
 ====== ===== ========== ================= ========================= ===
 
 The percentages are of the typical supply. The chip's figure must hold with
@@ -621,9 +628,6 @@ strap of the block.
 
 The following is open or has not been run:
 
-* IHP setup at the slow corner, -0.94 ns on 1,379 internal endpoints (run
-  R5), so the IHP macro of release 1.0 is not signed off; release 1.1 is in
-  progress (run record R6),
 * detailed routing to the macro's pins and flat timing with the netlist and
   SPEF in a parent (the parent check of section 3.3 stops at global route
   and the models).

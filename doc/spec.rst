@@ -451,8 +451,9 @@ that commit. Until release, an RTL change is allowed when a report, a
 review finding or a failing test gives its reason; it reruns the bench,
 coverage and mutants, and moves the freeze commit named here.
 
-A release is named by its commit: release 1.0 is commit ``82d9c6d``. After a
-release, a change to the design is one of two cases:
+A release is named by its commit: release 1.0 is commit ``82d9c6d``, and
+release 1.1, whose RTL is that of commit ``ee42a00``, is commit ``a476876``.
+After a release, a change to the design is one of two cases:
 
 - A revision for an item that a release left open (a level not signed
   off, a limit not met). Its reason is a report line, quoted in the

@@ -17,7 +17,8 @@ global route (grt) with the built trees and global-route parasitics. Hold is
 the flow's worst hold slack after the clock tree. Rows at sign-off give
 ``signoff run``'s own figures on the final database (extracted parasitics,
 every corner; cell area of all cells but fill; rows at release are those of
-release 1.0, commit ``82d9c6d``, under the release bars), and DRC
+the release runs under the release bars: release 1.0, commit ``82d9c6d``,
+and release 1.1, commit ``a476876``), and DRC
 says whether its ``drc`` item found violations.
 
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
@@ -59,6 +60,9 @@ R7  ihp   c3b3d08 8    sign-off  +0.07 ns 0         +0.09 ns 0        no  868,93
 R7  asap7 c3b3d08 8    grt       +10.3 ps 0         +16.9 ps 0        n/a 5,600 um2
 R7  asap7 c3b3d08 8    sign-off  -22.1 ps -413 ps   -4.7 ps  0        n/a 6,046 um2
 R7  asap7 64521ff 8    sign-off  -13.0 ps -232 ps   +20.0 ps 0        n/a n/a
+R8  asap7 9f95dfc 8    sign-off  +13.1 ps 0         +20.0 ps 0        no  6,063 um2
+R8  asap7 a476876 8    release   +13.1 ps 0         +20.0 ps 0        no  6,063 um2
+R8  ihp   a476876 8    release   +0.07 ns 0         +0.09 ns 0        no  868,934 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -89,5 +93,7 @@ Record                       Subject
                              T10, the configuration read stage, shared tie
                              cells, rebuild of both levels
 ``r7_release.rst``           clean rebuild of both levels on the revised
-                             RTL, record and release 1.1
+                             RTL, IHP record, second ASAP7 ECO round
+``r8_release.rst``           ASAP7 reset tree rebuilt by an ECO round,
+                             ASAP7 record, release 1.1
 ============================ ================================================

@@ -9,51 +9,41 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 `ortalis_asap7` on ASAP7 at 1.125 GHz and level `ortalis_ihp` on IHP SG13G2
 at 183 MHz.
 
-**Status: release 1.0 (commit 82d9c6d) has `ortalis_asap7` SIGNOFF PASS
-and `ortalis_ihp` not signed off. Release 1.1 is not made: on its RTL
-(commit ee42a00), `ortalis_ihp` has SIGNOFF PASS (run R7), and
-`ortalis_asap7` misses setup by 13.0 ps on its reset tree (run R7, listed
-in `tb/pending`).**
-
-Release 1.0 is commit 82d9c6d (release run in run record R5). There
-`make signoff` from a clean checkout gave SIGNOFF PASS on `ortalis_asap7`
-(29 checks under the release bars, setup +6.0 ps, hold +8.0 ps, runs R4 and
-R5), and `ortalis_ihp` missed setup by 0.94 ns on 1,379 endpoints.
+**Status: release 1.1 (commit a476876) has both levels signed off:
+`ortalis_asap7` and `ortalis_ihp` gave SIGNOFF PASS under the release bars
+in its release run (run R8, record `runs/r8_release.rst`).** Release 1.0
+(commit 82d9c6d) had `ortalis_asap7` signed off and `ortalis_ihp` open on
+setup (-0.94 ns on 1,379 endpoints at the slow corner).
 
 Release 1.1 revises the RTL for that open item (section 9 of the
 specification): a register stage on the configuration read (commit ee42a00,
 reviewed in `doc/design_review.rst` section 5, with an extra bench for its
-finding R2). The IHP flow now keeps prefix adders in synthesis, holds design
+finding R2). The IHP flow keeps prefix adders in synthesis, holds design
 repair to a fifth of the Liberty slew and capacitance limits, shares tie
 cells, sizes for setup in its ECO, places every pin at its committed
 pin-order file and spreads its placement within the fences (run record R6).
-Run R7 (record `runs/r7_release.rst`) built both levels of commit c3b3d08 in
-a clean clone whose build folder started empty:
+The ASAP7 flow adds two ECO rounds on the routed database (run records R7
+and R8): `eco2` repairs hold and sizes for setup on parasitics extracted from
+the first round's result, and `eco3` replaces the reset net's repair
+buffers in series (5 and 9 deep, 0.60 ns) by a balanced tree.
 
-* `LEVELS=ihp RECORD=1 make signoff` gave SIGNOFF PASS on `ortalis_ihp`
-  with 28 checks: setup +0.074 ns at the slow corner, hold +0.085 ns at the
-  fast corner, DRC and LVS clean, IR drop 0.14%, the pin-order files
-  unchanged, and every own check passed. `RELEASE=1 LEVELS=ihp make signoff`
-  on the same build at commit 07783bf passed 29 checks under the release
-  bars with its record 17 of 17.
-* On `ortalis_asap7`, `signoff run` of the groups that carry the recorded
-  figures failed on slack alone: setup -22.1 ps on 40 synchronous-reset
-  endpoints of the segment table (a series chain of 15 repair buffers on the
-  reset net), and hold -4.7 ps at the fast corner on one scan path, which
-  the ECO had timed on parasitics from before its own buffering. A second
-  ECO round on parasitics extracted from the first round's result (stage
-  `eco2`, commit 64521ff) met hold (+20.0 ps) and left setup at -13.0 ps on
-  32 endpoints. The rest of sign-off (DRC and LVS passed on the first
-  round's database) was not run on it. The ASAP7 rows of `runs/signoff.csv`
-  are still those of release 1.0.
+| Level | Setup, slow | Hold, fast | Cell area | Power (workload, typical) | IR drop | Checks |
+|---|---|---|---|---|---|---|
+| `ortalis_asap7` at 1.125 GHz | +13.1 ps | +20.0 ps | 6,063 um2 | 17.04 mW | 0.45% | 28, record 17 of 17 |
+| `ortalis_ihp` at 183 MHz | +0.074 ns | +0.085 ns | 868,934 um2 | 81.80 mW | 0.14% | 29, record 17 of 17 |
 
-So the release run of release 1.1 has not been made. The views of release
-1.0 and the datasheet `doc/integration.rst` describe the release 1.0
-databases; `doc/images/ortalis_ihp_*.png` show the IHP block of run R7.
+The release run (`RELEASE=1 make signoff`, 15 of 15 steps passed) used a
+build folder that held the builds of run R7 (built from empty in a clean
+clone of c3b3d08, whose stage inputs equal a476876's up to `eco2`) and the
+`eco3` stage of run R8; every stage reported up to date. A rebuild of
+a476876 from an empty build folder has not been run (about 5 h 20 min for
+ASAP7 on 8 threads, 2 h for IHP). The datasheet `doc/integration.rst` gives
+the figures of release 1.1, and the views are those that `make views` writes
+from its final databases (the committed pin-order files are unchanged).
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
 
-The picture shows the signed-off ASAP7 block (run R4), west at the left, M2
+The picture shows the ASAP7 block of release 1.1 (run R8), west at the left, M2
 to M7 with the M8 and M9 straps. `doc/images/ortalis_asap7_placed.png`
 shows its placement with a legend of the units (the level and segment
 tables as arrays at the west edge, the predictor's tap bands in the middle,
@@ -62,36 +52,41 @@ its global-route usage per layer. `doc/images/ortalis_ihp_placed.png`,
 `ortalis_ihp_congestion.png` and `ortalis_ihp_routed.png` show the IHP
 block of run R7 in the same way.
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
 The targets are the specification's. Each figure names the run and commit it
 comes from (`runs/runs.rst`). Timing is the worst setup slack in `func` mode
 at the slow corner, and every timing, layout and power figure is `signoff
-run`'s own, on the final database with extracted parasitics.
+run`'s own, on the final database with extracted parasitics. All figures
+below are those of the release run of release 1.1 (run R8, commit a476876),
+on the IHP database of run R7 and the ASAP7 database of runs R7 and R8.
 
-| Target | ASAP7 | Measured | IHP | Measured | Run, commit |
+| Target | ASAP7 | Measured | IHP | Measured | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | +6.0 ps | 5.464 ns | -0.94 ns, 1,379 endpoints | R4, c48994b (ASAP7); R5, 7c88423 (IHP) |
-| Hold, every corner | met | +8.0 ps | met | +0.100 ns | R4 (ASAP7), R5 (IHP) |
-| Clock skew, slow corner | 44 ps | 31 ps (typical 26, fast 23) | 0.273 ns | 0.234 ns (typical 0.152, fast 0.104) | R4 (ASAP7), R5 (IHP), own clock report |
-| Clock insertion, slow corner | 355 ps | 273 ps | 2.185 ns | 2.047 ns | R4 (ASAP7), R5 (IHP), own clock report |
-| Clock-pin slew, typical | 60 ps | pass | 150 ps | 57 ps | R4 (ASAP7), R5 (IHP) |
-| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | R4, R5, bench |
-| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | R4, R5, bench |
-| Planned cells | 46,000 | 39,855 synthesized | 30,000 | 41,060 synthesized | P3, aca6748 |
-| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um (9,572.6 um2) | 1.6:1, 1,250,000 um2 | 1413.834 x 883.646 um (1,249,326 um2) | R4, R5 |
-| Starting utilization | 60% | 59.6%, final 64.7% | 58% | 58% by the outline, final 68.3% | R4, R5 |
-| SLVT share | at most 28% | 1.4% final | | | R4 |
-| Scan chains | 7 + 1, within 1% | 7 x 753 to 754, 145 | 7 + 1, within 1% | 7 x 752, 145 | R4, R5 |
-| Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | R4, R5 |
-| Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | R4, R5 |
-| Global route overflow | none | 0 | none | 0 | R4, R5 |
-| Detailed routing | no violation | none (ten passes, ECO six) | no violation | none (seven passes, ECO four) | R4, R5 |
-| DRC, LVS | clean | pass | clean | pass | R4, R5 |
-| IR drop | 2% | 0.42% | 3% | 0.13% | R4, R5 |
-| Power | | 16.6 mW | | 72.7 mW | R4, R5 |
-| RTL coverage | 90% lines and branches | 99.8%, 99.5% | 90% lines and branches | 99.4%, 99.1% | CI, b3d2543 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | R2 |
+| Core clock, slow corner | 888.8 ps | +13.1 ps | 5.464 ns | +0.074 ns | sign-off |
+| Hold, every corner | met | +20.0 ps | met | +0.085 ns | sign-off |
+| Clock skew, slow corner | 44 ps | 33 ps (typical 24, fast 19) | 0.273 ns | 0.202 ns (typical 0.120, fast 0.084) | own clock report |
+| Clock insertion, slow corner | 355 ps | 283 ps | 2.185 ns | 2.016 ns | own clock report |
+| Clock-pin slew, typical | 60 ps | 24.6 ps | 150 ps | 35.5 ps | sign-off |
+| Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | bench |
+| Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | bench |
+| Planned cells | 46,000 | 40,608 synthesized | 30,000 | 47,142 synthesized | sign-off |
+| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um (9,572.6 um2) | 1.6:1, 1,250,000 um2 | 1,413.835 x 883.645 um (1,249,326 um2) | sign-off |
+| Starting utilization | 60% | 60% set, final 66.4% | 58% | 58% set, final 71.8% | own floorplan check |
+| SLVT share | at most 28% | 2.3% final | | | own floorplan check |
+| Scan chains | 7 + 1, within 1% | 7 x 776 to 777, 145 | 7 + 1, within 1% | 7 x 776 to 777, 145 | own floorplan check |
+| Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | sign-off |
+| Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | sign-off |
+| Global route overflow | none | 0 | none | 0 | flow |
+| Detailed routing | no violation | none (19 passes; ECO rounds 5, 5 and 8) | no violation | none (six passes and two antenna rounds; ECO four) | flow, sign-off |
+| DRC, LVS | clean | pass | clean | pass | sign-off |
+| IR drop | 2% | 0.45% | 3% | 0.14% | sign-off |
+| Power | | 17.0 mW | | 81.8 mW | sign-off |
+| RTL coverage | 90% lines and branches | 99.4%, 99.1% | 90% lines and branches | 99.4%, 99.1% | sign-off |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 | 85% of all, 70% of control | 30 of 30, 18 of 20 | sign-off |
+
+Release 1.0 (commit 82d9c6d) had ASAP7 at +6.0 ps and +8.0 ps and IHP at
+-0.94 ns on 1,379 endpoints (run records R4 and R5).
 
 The skew and insertion figures come from `make clock-report`, on the final
 databases with extracted parasitics and sign-off's capacitance factor.
@@ -122,19 +117,17 @@ placed at the committed pin-order files, the abstract declares `SYMMETRY X`
 and `make views` reads each level's abstract and models into a small parent
 (`make parent-check`), and the clock report gives arrivals by class.
 
-Open for release 1.1:
+Open after release 1.1:
 
-* `ortalis_asap7` on the revised RTL (run R7, `tb/pending`): setup -13.0 ps
-  on 32 endpoints after the second ECO round, on the synchronous reset from
-  `u_reset_core/delayed_n` through 15 repair buffers in series into the
-  segment table; the reset net needs a balanced tree. The ECO rounds swap
-  pins on parasitics that they cannot update (about 20 ps kinder than the
-  routed result). Then the ASAP7 record (`RECORD=1`) and the release run
-  (`RELEASE=1 make signoff`) of both levels from one commit in a clean clone.
-  The ASAP7 build takes about 4 h 20 min (detailed route 3 h 4 min on 8
-  threads, ECO 55 min).
-* The views, the datasheet's figures and the ASAP7 pictures still describe
-  the release 1.0 databases.
+* The serial repair-buffer trees that design repair makes at placement are
+  rebuilt only on the reset net, by an ECO round on the routed database
+  (`eco3`). On the ASAP7 database of run R7, 109 such trees were 3 or more
+  buffers deep, and the worst path of release 1.1 (+13.1 ps) crosses one
+  (`u_access/access_write[0]`, 11 deep over 1,258 loads). Building balanced
+  trees at placement would rebuild both levels and has not been tried.
+* The ECO rounds swap pins on parasitics that they cannot update (run
+  record R7, section 7).
+* Release 1.1 has not been rebuilt from an empty build folder (see above).
 * Found by the review of the read stage and left for the next RTL change,
   since any change to `rtl/` rebuilds both levels: a comment in
   `ortalis_access.sv` that places the acknowledge a cycle late (R4), and 83
@@ -150,7 +143,8 @@ Open for release 1.1:
 
 ## Changes after release
 
-A release is named by its commit; release 1.0 is commit 82d9c6d. A change
+A release is named by its commit; release 1.0 is commit 82d9c6d and
+release 1.1 is commit a476876. A change
 after a release is either a revision for an item that the release left open,
 with its reason from a report, rebuilt and signed off at both levels from
 one RTL and released as a new release under its own commit, or, where a
@@ -181,14 +175,16 @@ four-state check, and ends with a line of passed and failed counts. It took
 82d9c6d (17 of 17 steps passed), and 17 of 17 at commit 133afac in 17 min
 43 s, beside two flow builds (at e8cd0d1 and 4ea7701 it had failed on the
 IHP placement, run record R6). At commit c8a4ff7, which adds the `tb/pending` row and stage `eco2`,
-it passed 17 of 17 in a clean clone with an empty home in about 16 min 40 s. The two function runs go one after the
+it passed 17 of 17 in a clean clone with an empty home in about 16 min 40 s,
+and at commit 9f95dfc, which adds stage `eco3`, 17 of 17 in 1,116 s (beside
+an ASAP7 detailed route). The two function runs go one after the
 other, because run side by side the mutation check once failed to start a
 bench script ("Text file busy").
 
 | Command | Effect |
 |---|---|
 | `make place KIT=asap7` | synthesis, floorplan, scan swap, placement, stitching (also `KIT=ihp`) |
-| `make final KIT=asap7` | clock tree, routing, ECO on the routed database (on ASAP7 a second ECO round, `eco2`, on parasitics extracted from the first round's result), final database and GDS |
+| `make final KIT=asap7` | clock tree, routing, ECO on the routed database (on ASAP7 a second ECO round, `eco2`, on parasitics extracted from the first round's result, and a third, `eco3`, that rebuilds the reset net's repair buffers as a balanced tree), final database and GDS |
 | `make signoff` | both levels to GDS, the own checks below, and `signoff run` on each level (`LEVELS=ihp` for one; `NUM_CORES_asap7=8 NUM_CORES_ihp=6` for threads by level; `RECORD=1` has `signoff run --record` write `runs/signoff.csv`, `RELEASE=1` applies the release bars with `--release` and compares the figures with that file, so it runs without `RECORD=1`) |
 | `make views KIT=asap7` | LEF, Liberty per corner, GDS, netlist, SPEF, SDC of modes `func` and `shift` and pin-order files in `build/asap7/views/`, then the Liberty port arcs against the SDC (`scripts/port_timing.py`); the committed pin-order files are in `views/` |
 | `make clock-report KIT=asap7` | clock skew and insertion delay at three corners against their targets |
