@@ -190,7 +190,34 @@ setup +150.9 ps, hold +29.8 ps; IHP: setup +1.417 ns, hold +0.069 ns).
 ``make pictures KIT=asap7`` on this build wrote the ASAP7 pictures in
 ``doc/images/``.
 
-6 What this run leaves
+6 Rebuild from an empty build folder
+====================================
+
+A clean clone of commit 43b8b88 (whose flow inputs equal a476876's; it adds
+documents) with an empty build folder started both levels at 05:58, ASAP7
+on 8 threads and IHP on 6, side by side. The IHP level reached its final
+database at 07:44 (route 3,999 s, ECO 553 s, final 121 s). Against run R7's
+final IHP database, compared byte by byte:
+
+* ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb``
+  of both levels are identical,
+* the detailed router of both levels reported the same violations after
+  each pass as in R7 (IHP 26,933, 14,887, 14,011, 635, 6, 0, then 571 in the
+  first antenna round; ASAP7 19,220, 5,542 in its first passes),
+* IHP ``6_final.v``, ``6_final.def`` and ``6_final.sdc`` are identical,
+  ``6_final.spef`` differs only in its header lines (``*DATE``,
+  ``*VERSION``, ``*PROGRAM``), and ``6_final.gds`` (72,277,084 bytes each)
+  in 520 bytes, the date fields of its structures,
+* the ``.odb`` files from global route on differ as files, while the
+  netlist, placement and routing written from them are the same.
+
+So the IHP level of release 1.1 rebuilds from an empty build folder to the
+same layout. Sign-off was not run on the rebuilt database, since it would
+have run beside the ASAP7 detailed route (section 5 of run record R7). The
+ASAP7 rebuild was still in detailed routing when the session's work was
+committed; it had not reached ``eco``, ``eco2`` or ``eco3``.
+
+7 What this run leaves
 ======================
 
 * The serial repair-buffer trees are rebuilt only on the reset net, by an

@@ -35,9 +35,12 @@ buffers in series (5 and 9 deep, 0.60 ns) by a balanced tree.
 The release run (`RELEASE=1 make signoff`, 15 of 15 steps passed) used a
 build folder that held the builds of run R7 (built from empty in a clean
 clone of c3b3d08, whose stage inputs equal a476876's up to `eco2`) and the
-`eco3` stage of run R8; every stage reported up to date. A rebuild of
-a476876 from an empty build folder has not been run (about 5 h 20 min for
-ASAP7 on 8 threads, 2 h for IHP). The datasheet `doc/integration.rst` gives
+`eco3` stage of run R8; every stage reported up to date. A rebuild from an
+empty build folder of the same flow inputs (commit 43b8b88) gave an IHP
+final database whose netlist, DEF and SDC equal run R7's byte for byte (the
+SPEF and GDS differ only in date fields); the ASAP7 rebuild (about 5 h 20
+min on 8 threads) had not finished, and sign-off was not run on the rebuilt
+IHP database (run record R8, section 6). The datasheet `doc/integration.rst` gives
 the figures of release 1.1, and the views are those that `make views` writes
 from its final databases (the committed pin-order files are unchanged).
 
@@ -127,7 +130,8 @@ Open after release 1.1:
   trees at placement would rebuild both levels and has not been tried.
 * The ECO rounds swap pins on parasitics that they cannot update (run
   record R7, section 7).
-* Release 1.1 has not been rebuilt from an empty build folder (see above).
+* The ASAP7 level of release 1.1 has not been rebuilt from an empty build
+  folder to its final database (see above).
 * Found by the review of the read stage and left for the next RTL change,
   since any change to `rtl/` rebuilds both levels: a comment in
   `ortalis_access.sv` that places the acknowledge a cycle late (R4), and 83
