@@ -108,31 +108,49 @@ module ortalis_access
     // ----------------------------------------------------------------
     // A read returns the contents after edge E - 1. Each unit's read value
     // is captured as it stands at edge E, and the selected one goes to
-    // read_data at edge E + 1, the cycle before the acknowledge rises. The
-    // stage splits the wire from the segment and level tables, across the
-    // block, from the region select.
-    logic [31:0] segment_held;
-    logic [31:0] coefficient_held;
-    logic [31:0] level_held;
-    logic [31:0] sequence_held;
-    logic [31:0] control_held;
+    // read_data at edge E + 1, as the acknowledge rises. The stage splits the
+    // wire from the segment and level tables, across the block, from the
+    // region select. Only the bits that carry information are held, and the
+    // sign copies and zeros of each read value are rebuilt below.
+    logic [17:0] segment_held;
+    logic [17:0] coefficient_held;
+    logic [17:0] level_held;
+    logic [5:0]  sequence_held;
+    logic [16:0] control_held;
     logic [31:0] selected_value;
 
     always_ff @(posedge core_clk) begin
         if (reading) begin
-            segment_held     <= segment_value;
-            coefficient_held <= coefficient_value;
-            level_held       <= level_value;
-            sequence_held    <= sequence_value;
-            control_held     <= control_value;
+            segment_held     <= segment_value[17:0];
+            coefficient_held <= coefficient_value[17:0];
+            level_held       <= level_value[17:0];
+            sequence_held    <= sequence_value[5:0];
+            control_held     <= control_value[16:0];
         end
     end
 
-    assign selected_value = ({32{access_region[REGION_SEGMENT]}} & segment_held)
-                          | ({32{access_region[REGION_COEFFICIENT]}} & coefficient_held)
-                          | ({32{access_region[REGION_LEVEL]}} & level_held)
-                          | ({32{access_region[REGION_SEQUENCE]}} & sequence_held)
-                          | ({32{access_region[REGION_CONTROL]}} & control_held);
+    // A segment read extends the sign of an offset but not of a gain, whose
+    // bit 17 is a magnitude bit. Address bit 5 tells them apart, and it holds
+    // from the issue until read_data is written.
+    logic        segment_sign;
+    logic [31:0] segment_extended;
+    logic [31:0] coefficient_extended;
+    logic [31:0] level_extended;
+    logic [31:0] sequence_extended;
+    logic [31:0] control_extended;
+
+    assign segment_sign         = segment_held[17] & ~access_address[REGION_SEGMENT][5];
+    assign segment_extended     = {{14{segment_sign}}, segment_held};
+    assign coefficient_extended = {{14{coefficient_held[17]}}, coefficient_held};
+    assign level_extended       = {{14{level_held[17]}}, level_held};
+    assign sequence_extended    = {26'd0, sequence_held};
+    assign control_extended     = {15'd0, control_held};
+
+    assign selected_value = ({32{access_region[REGION_SEGMENT]}} & segment_extended)
+                          | ({32{access_region[REGION_COEFFICIENT]}} & coefficient_extended)
+                          | ({32{access_region[REGION_LEVEL]}} & level_extended)
+                          | ({32{access_region[REGION_SEQUENCE]}} & sequence_extended)
+                          | ({32{access_region[REGION_CONTROL]}} & control_extended);
 
     always_ff @(posedge core_clk) begin
         if (writing | reading) begin
