@@ -549,3 +549,16 @@ read-stage-bench: $(READ_OUT)/Vread_stage_tb
 	done; \
 	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Read review bench
+# ------------------------------------------------------------------------------
+# Reads the tables inside the design, so it runs here and not in sign-off.
+# Verilator runs the two-state cases at both kits' clocks, Icarus the
+# four-state case. The second target passes only when every mutant fails.
+.PHONY: read-review-bench read-review-bench-fails
+read-review-bench:
+	tests/read_review.sh bench $(RTL_DIR)
+
+read-review-bench-fails:
+	tests/read_review.sh fails

@@ -102,14 +102,50 @@ by working concrete cases through the RTL: reads of a segment entry whose
 write-back lands at E - 1, E and E + 1, reads of coefficients during
 adaptation, back-to-back requests, core and fabric resets in each stage of
 a transfer, four-state values after reset and response timing, at both
-levels' clocks. The cases were simulated in a directed bench of the review,
-which reads the tables inside the design and so stays outside the
-repository, and with the project's bench. They hold: every read returned
-the contents after E - 1 (336 to 340 reads with a write-back at E - 1, E or
-E + 1, 3,000 coefficient reads, the stamp equal to E - R in 10,311), no
-request issued while the access was busy (12,006 accesses), every request
-got one response under resets in each stage, and no response word was
-unknown after reset. The findings:
+levels' clocks.
+
+The cases are simulated by the read review bench ``read_review_tb``
+(section 8 of the verification plan), which reads the segment table, the
+coefficients and the level table through hierarchical references, and by
+the extra bench ``read_stage_tb``. The figures below are those of ``make
+read-review-bench``, first with the ASAP7 clocks (0.8888 ns and 2.5 ns) and
+then with the IHP clocks (5.464 ns and 20 ns).
+
+In ``test=segment`` every read of segment 16 returned the contents after
+E - 1. The offset was read 95, 75 and 60 times with a write-back that
+changed it at E - 1, E and E + 1, and the gain 95, 74 and 60 times. With
+the IHP clocks the counts were 61, 60 and 61 for the offset and 61, 60 and
+60 for the gain. In ``test=coefficient`` all 3,000 coefficient reads during
+adaptation returned the contents after E - 1, and 2,978 and 2,976 of them
+met a coefficient that changed at both E - 1 and E. Every run checks each
+access at the read stage's ports. No request rose while the access was
+busy in any run, and every response stamp equalled E - R outside the
+faults of ``test=ratio`` given below, in all 3,377 accesses of each
+``test=coefficient`` run for example.
+
+In ``test=resets`` a core reset started in each of 35 core cycles of a
+read and 43 of a write (40 and 56 with the IHP clocks), and every request
+got exactly one response. Fabric resets and both resets together at the
+same places dropped only responses that were not complete at the third
+fabric edge of the reset, and the read issued in the first ready cycle
+after each reset got exactly one response. The acknowledge fell at least
+14.52 ns (IHP 123.69 ns) before the first request after a fabric reset
+rose. In ``test=unknown``, run in Icarus from unknown flop contents, none
+of the 729 and 841 response words was unknown.
+
+In ``test=ratio +seed=4`` the core period is 1.5 fabric periods (3.75 ns
+and 30 ns). Fabric resets of six core cycles, the length that interface
+section 5.3 gives there, placed in each fabric cycle of a read and a write
+gave no fault. At four core cycles, which the section does not cover at
+this ratio, 2 and 3 reads took the old access's response, the failing case
+of R3. At a core period of 1.2 fabric periods (``test=ratio +seed=6``, 3 ns
+and 24 ns), where the section gives four core cycles, the same fault
+appears once in each run, and both runs fail (R9).
+
+A read stage that loads ``read_data`` at E + 1 from the segment table's
+value (mutant ``live`` of ``make read-review-bench-fails``) fails
+``test=segment`` with 149 and 120 mismatches, one for every read with a
+write-back at E. The findings:
 
 ==== ======== ============================================ ============================================ ==========================
 Case Severity Failing case                                 Fix                                          Cover
@@ -120,13 +156,18 @@ R1   medium   Nothing places the held registers, so the    None in the RTL. The 
               by an estimate from trial T10's path).                                                    value to ``read_data``)
 R2   medium   A mutant that writes ``read_data`` at E + 1  An extra bench with back-to-back reads of    extra bench, section 7 of
               from the segment table's value directly      segment 16's terms while its estimator       the verification plan
-              (the contents after E) passes all twelve     writes back, each read checked against the   (``test=read_stage``)
-              runs of the bench.                           model at E - 1.
-R3   low      At a core period 1.5 times the fabric        Interface section 5.3 states that the        directed review bench
-              period, four core cycles of ``fab_rst_n``    lengths hold for a core period at most the   (fabric reset sweeps);
-              leave an acknowledge that a new request      fabric period, and six core cycles up to 8   at both levels' clocks
-              takes: it gets the old access's data.        times. Both levels' clocks have the core     the least margin was
-                                                           faster (ratios 0.36 and 0.27).               11.29 ns (ASAP7)
+              (the contents after E) passes all twelve     writes back, each read checked against the   (``test=read_stage``);
+              runs of the bench.                           model at E - 1.                              review bench
+                                                                                                        ``test=segment`` and
+                                                                                                        mutant ``live``
+R3   low      At a core period 1.5 times the fabric        Interface section 5.3 states that the        review bench
+              period, four core cycles of ``fab_rst_n``    lengths hold for a core period at most the   ``test=ratio +seed=4``
+              leave an acknowledge that a new request      fabric period, and six core cycles up to 8   (section 8 of the
+              takes: it gets the old access's data.        times. Both levels' clocks have the core     verification plan); the
+                                                           faster (ratios 0.36 and 0.27).               acknowledge leads the
+                                                                                                        next request by at least
+                                                                                                        14.52 ns at both levels'
+                                                                                                        clocks (``test=resets``)
 R4   low      The comment in ``ortalis_access.sv`` says    The acknowledge rises at E + 1 with the      none; the comment is
               ``read_data`` is written the cycle before    write, as specification section 5 says. The  corrected with the next
               the acknowledge rises.                       comment stays until the next RTL change,     RTL change
@@ -141,11 +182,17 @@ R6   low      Interface section 5.1 said the reset values  Corrected: counting t
               ``core_rst_n`` low; they start at the        at edge 4.
               fourth.
 R7   low      The bench's reset sweep covers 36 core       The extra bench sweeps a minimum-length      extra bench,
-              cycles of a transfer; with the extra stage   core reset over each core cycle of a read    ``test=reset_sweep``
-              a write's handshake lasts up to 40 (ASAP7)   and of a write, the measured span plus 4
-              and 45 (IHP) core cycles until the fabric    (55 cycles on IHP, where a write takes 51
-              sees the acknowledge low.                    from its header to its last response word).
+              cycles of a transfer; with the extra stage   core reset over each core cycle of a read    ``test=reset_sweep``;
+              a write's handshake lasts up to 40 (ASAP7)   and of a write, the measured span plus 4     review bench
+              and 45 (IHP) core cycles until the fabric    (55 cycles on IHP, where a write takes 51    ``test=resets`` (core,
+              sees the acknowledge low.                    from its header to its last response word).  fabric and both resets)
 R8   none     The response timing of interface section     None. The earliest response on ASAP7 is 7    ``test=backpressure``
               4.3 involves no core cycle count.            or 8 fabric edges after the last request
                                                            word (7 before), on IHP 7.
+R9   low      At a core period 1.2 times the fabric        None yet. Both levels' clocks have the core  review bench
+              period, four core cycles of ``fab_rst_n``,   faster (ratios 0.36 and 0.27), where the     ``test=ratio +seed=6``,
+              which interface section 5.3 allows below 1.5 resets show no fault.                        which fails
+              times, leave an acknowledge that the next
+              request takes, with the stamp of the request
+              before it.
 ==== ======== ============================================ ============================================ ==========================

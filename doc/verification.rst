@@ -35,6 +35,9 @@ File                        Content
 ``tests/xcheck/``           Icarus four-state check of the control outputs
 ``tests/read_stage_tb.sv``  segment reads against write-backs and core reset
                             sweep, the extra bench of section 7
+``tests/read_review_tb.sv`` configuration reads against the tables, the
+                            read review bench of section 8
+``tests/read_review.sh``    its runs and failing mutants
 ``tb/Makefile``             ``bench``, ``model-check``, ``fill-error``,
                             ``xcheck`` and ``xcheck-fails``
 ``tb/scan/``                scan shift bench and its failing-netlist check
@@ -367,3 +370,46 @@ ASAP7 clocks, 44 and 30 with the IHP clocks. A copy of the RTL in which a core
 reset also clears ``cfg_out_valid`` fails this run at both kits' clocks, with
 no response to a read whose reset starts 7 (ASAP7) or 11 (IHP) cycles after
 its header.
+
+8 Read review bench
+===================
+
+The read review bench ``read_review_tb`` in ``tests/read_review_tb.sv``
+checks the configuration reads of release 1.1 against the design's own
+tables, which it reads through hierarchical references to the segment
+table, the coefficients and the level table. It uses no other internal
+signal except the access unit's ports (request, acknowledge and write
+strobes), so it cannot be a sign-off bench and runs from ``make
+read-review-bench`` instead, in about 50 s. The execution edge E of each
+access is the edge before its acknowledge rises (specification section 5).
+Every run checks that no request rises while an access is busy, that each
+stamp equals E - R with R taken from the reset pin, that each read returns
+the table contents after E - 1 and that each write is in its register
+after E. The runs are listed below, each at the ASAP7 and the IHP clocks.
+Design review section 5 gives their results.
+
+======================= =========================================================
+Run                     Content
+======================= =========================================================
+``test=segment``        reads of segment 16 aimed at its write-backs, at least
+                        50 of each term with a change at E - 1, E and E + 1
+``test=coefficient``    3,000 coefficient reads and 375 writes with s = 0
+``test=resets``         core, fabric and both resets in each core cycle of a
+                        read and of a write, then a read in the first ready
+                        cycle
+``test=ratio``          fabric resets of the length of interface section 5.3
+                        in each fabric cycle of a transfer, with the core
+                        period 1.5 (``+seed=4``) and 1.2 (``+seed=6``) times
+                        the fabric period
+``test=unknown``        Icarus from unknown flop contents, every register
+                        class read first, resets in every fifth core cycle
+======================= =========================================================
+
+Both ``test=ratio +seed=6`` runs fail on the present RTL (design review,
+R9), so ``make read-review-bench`` and its CI step fail until that case is
+resolved. ``make read-review-bench-fails`` applies four mutants of
+``ortalis_access.sv`` to copies of the RTL and passes only when every run
+listed for each fails at both kits' clocks: ``read_data`` from the live
+segment value at E + 1, the stamp one edge late, a second access issued
+before the acknowledge rises, and a stamp loaded by writes alone, which
+leaves it unknown in Icarus.

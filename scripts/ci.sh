@@ -71,5 +71,9 @@ done
 make -f tb/Makefile xcheck > build/ci/xcheck.txt 2>&1
 result xcheck $?
 
+# Configuration reads against the tables, at both kits' clocks
+make read-review-bench > build/ci/read_review.txt 2>&1
+result read_review $?
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
