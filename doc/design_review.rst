@@ -139,8 +139,11 @@ section 5.3 gives there, placed in each fabric cycle of a read and a write
 gave no fault. At four core cycles, which the section does not cover at
 this ratio, 2 and 3 reads took the old access's response, the failing case
 of R3. At a core period of 1.2 fabric periods (``test=ratio +seed=6``, 3 ns
-and 24 ns), where the section gives four core cycles, the same fault
-appears once in each run, and both runs fail (R9).
+and 24 ns), for which the section gave four core cycles, the same fault
+appeared once in each run (R9). The section now asks six core cycles for
+every core period above the fabric period. At six the ratio 1.2 runs pass
+(least margin 6.79 ns and 61.29 ns), and the four-cycle sweep, kept as a
+count outside the rule, still shows the fault once in each.
 
 A read stage that loads ``read_data`` at E + 1 from the segment table's
 value (mutant ``live`` of ``make read-review-bench-fails``) fails
@@ -168,15 +171,15 @@ R3   low      At a core period 1.5 times the fabric        Interface section 5.3
                                                                                                         next request by at least
                                                                                                         14.52 ns at both levels'
                                                                                                         clocks (``test=resets``)
-R4   low      The comment in ``ortalis_access.sv`` says    The acknowledge rises at E + 1 with the      none; the comment is
-              ``read_data`` is written the cycle before    write, as specification section 5 says. The  corrected with the next
-              the acknowledge rises.                       comment stays until the next RTL change,     RTL change
-                                                           since any change to ``rtl/`` rebuilds both
-                                                           levels.
-R5   low      Under hierarchical synthesis the held        None in this release, for the same reason    size table (section 7 of
-              registers keep sign copies and constant      as R4. The cost is counted in the IHP        the specification)
-              zeros: 83 of the 160 new flops, u_access     utilization of run R6.
-              from 157 to 319 flops.
+R4   low      The comment in ``ortalis_access.sv`` says    Corrected in release 1.2: ``read_data`` is   none needed (a comment)
+              ``read_data`` is written the cycle before    written at E + 1 as the acknowledge rises,
+              the acknowledge rises.                       as specification section 5 says.
+R5   low      Under hierarchical synthesis the held        Release 1.2 holds only the bits that carry   size table (section 7 of
+              registers keep sign copies and constant      information (77 of 160) and rebuilds sign    the specification); the
+              zeros: 83 of the 160 new flops, u_access     copies and zeros at the output. A segment    bench, ``test=read_stage``
+              from 157 to 319 flops.                       read copies the offset's sign and gives      and review bench
+                                                           zeros for a gain (address bit 5). u_access   ``test=segment`` on the
+                                                           falls from 319 to 223 flops.                 revised RTL
 R6   low      Interface section 5.1 said the reset values  Corrected: counting the first edge that      ``test=resets``
               start at the third edge that samples         samples it low as 1, the reset values start
               ``core_rst_n`` low; they start at the        at edge 4.
@@ -189,10 +192,10 @@ R7   low      The bench's reset sweep covers 36 core       The extra bench sweep
 R8   none     The response timing of interface section     None. The earliest response on ASAP7 is 7    ``test=backpressure``
               4.3 involves no core cycle count.            or 8 fabric edges after the last request
                                                            word (7 before), on IHP 7.
-R9   low      At a core period 1.2 times the fabric        None yet. Both levels' clocks have the core  review bench
-              period, four core cycles of ``fab_rst_n``,   faster (ratios 0.36 and 0.27), where the     ``test=ratio +seed=6``,
-              which interface section 5.3 allows below 1.5 resets show no fault.                        which fails
-              times, leave an acknowledge that the next
-              request takes, with the stamp of the request
-              before it.
+R9   low      At a core period 1.2 times the fabric        Interface section 5.3 corrected: six core    review bench
+              period, four core cycles of ``fab_rst_n``,   cycles for any core period above the fabric  ``test=ratio +seed=6``
+              which interface section 5.3 allowed below    period. Both levels' clocks have the core    (six cycles checked, four
+              1.5 times, leave an acknowledge that the     faster (ratios 0.36 and 0.27), where four    counted)
+              next request takes, with the stamp of the    cycles show no fault.
+              request before it.
 ==== ======== ============================================ ============================================ ==========================

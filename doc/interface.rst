@@ -393,12 +393,11 @@ fab_rst_n  4                4
 ========== ================ ===============
 
 These lengths hold where the core period is at most the fabric period, as at
-both levels' clocks (a ratio of 0.36 on ASAP7 and 0.27 on IHP). Since the
-read stage of release 1.1 adds a core cycle before the acknowledge rises,
-four core cycles of ``fab_rst_n`` hold for a core period below 1.5 times the
-fabric period, and six up to 8 times, the largest ratio simulated (design
-review, finding R3 of release 1.1). A system with a slower core clock holds
-``fab_rst_n`` for six core cycles.
+both levels' clocks (a ratio of 0.36 on ASAP7 and 0.27 on IHP). A system
+whose core period is longer than the fabric period, up to 8 times, the
+largest ratio simulated, must hold ``fab_rst_n`` for six core cycles. At a
+ratio of 1.2, four core cycles let the first request after the reset take
+the acknowledge of the access before it (design review, findings R3 and R9).
 
 Both clocks must run during either reset. With ``test_mode`` high the
 synchronizers are bypassed and the reset pins act directly as synchronous

@@ -405,9 +405,10 @@ Run                     Content
                         class read first, resets in every fifth core cycle
 ======================= =========================================================
 
-Both ``test=ratio +seed=6`` runs fail on the present RTL (design review,
-R9), so ``make read-review-bench`` and its CI step fail until that case is
-resolved. ``make read-review-bench-fails`` applies four mutants of
+At a ratio of 1.2 the fabric reset of four core cycles failed (design
+review, R9), so interface section 5.3 now asks six core cycles above a
+ratio of 1. The ``test=ratio`` runs check the length of the rule and count
+the faults of a four-cycle reset outside it. ``make read-review-bench-fails`` applies four mutants of
 ``ortalis_access.sv`` to copies of the RTL and passes only when every run
 listed for each fails at both kits' clocks: ``read_data`` from the live
 segment value at E + 1, the stamp one edge late, a second access issued

@@ -1034,17 +1034,17 @@ module read_review_tb;
   // ----------------------------------------------------------------
   // ratio: fabric resets with a core clock slower than the fabric
   // ----------------------------------------------------------------
-  // Interface section 5.3 asks four core cycles of fab_rst_n below a core
-  // period of 1.5 fabric periods, and six from there up to 8. The sweep
-  // runs at the length of the rule. From 1.5 on it runs again at four
-  // core cycles, which the rule no longer covers, and only counts faults.
+  // Interface section 5.3 asks four core cycles of fab_rst_n up to a core
+  // period of one fabric period, and six from there up to 8. The sweep
+  // runs at the length of the rule. Above a ratio of 1 it runs again at
+  // four core cycles, which the rule does not cover, and only counts faults.
   task automatic test_ratio();
     real ratio = core_period / fab_period;
     int  span [2];
     int  id;
     int  length;
     int  faults_before;
-    if (ratio < 1.5) length = 4;
+    if (ratio <= 1.0) length = 4;
     else if (ratio <= 8.0) length = 6;
     else begin
       report_error($sformatf("interface section 5.3 gives no fabric reset length at a ratio of %0.2f", ratio));
