@@ -57,6 +57,7 @@ FLOOR_INPUTS  = $(STAMPS)/synth flow/common/floorplan.mk flow/$(KIT)/floorplan.m
                 flow/common/layer_rc.tcl \
                 $(wildcard flow/$(KIT)/make_tracks.tcl) $(wildcard flow/$(KIT)/floorplan_*.tcl)
 PLACE_INPUTS  = $(STAMPS)/floorplan flow/common/place.mk flow/$(KIT)/place.mk scripts/units.tcl \
+                flow/common/place_trees.tcl scripts/fanout_tree.tcl \
                 flow/common/place_slices.tcl scripts/place_slices.tcl flow/common/place_array.tcl \
                 flow/common/place_scan.tcl scripts/scan_stitch.tcl scripts/scan_cells.tcl \
                 flow/common/pins.tcl flow/common/place_ports.tcl flow/common/place_regions.tcl \
@@ -72,8 +73,7 @@ GRT_INPUTS    = $(STAMPS)/cts flow/common/route.mk flow/$(KIT)/route.mk \
 ROUTE_INPUTS  = $(STAMPS)/grt
 ECO_INPUTS    = $(STAMPS)/route flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/extract_rc.tcl flow/common/clock_split.tcl
 ECO2_INPUTS   = $(STAMPS)/eco flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/extract_rc.tcl
-ECO3_INPUTS   = $(STAMPS)/eco2 flow/common/eco_tree.tcl scripts/reset_tree.tcl flow/common/place_regions.tcl
-LAST_ECO      = $(if $(filter 1,$(ECO3_$(KIT))),eco3,$(if $(filter 1,$(ECO2_$(KIT))),eco2,eco))
+LAST_ECO      = $(if $(filter 1,$(ECO2_$(KIT))),eco2,eco)
 FINAL_INPUTS  = $(STAMPS)/$(LAST_ECO) $(wildcard flow/$(KIT)/final_rc.tcl)
 
 # stage NAME, input files, commands, settings of this stage alone
@@ -91,7 +91,7 @@ define stage
 	fi
 endef
 
-.PHONY: all yosys synth synth-timing floorplan place cts grt route eco eco2 eco3 final check check-slices clock-report clock-report-fails correlate pictures ci signoff clean
+.PHONY: all yosys synth synth-timing floorplan place cts grt route eco eco2 final check check-depth check-slices clock-report clock-report-fails correlate pictures ci signoff clean
 all: final
 
 # ------------------------------------------------------------------------------
@@ -149,7 +149,10 @@ cts: place
 # database of run R2, global-route estimates read the worst path 0.50 ns
 # better than sign-off, and extraction with sign-off's capacitance factor
 # read it equal (make correlate, runs/r3_closure.rst).
-GRT_SETUP_MARGIN_asap7 ?= 10
+# ASAP7 repairs to 40 ps there: in run R7 the extraction after detailed
+# routing read the worst path 17.6 ps below its global-route estimate, and
+# the single ECO round then sizes to 30 ps on that extraction.
+GRT_SETUP_MARGIN_asap7 ?= 40
 GRT_SETUP_MARGIN_ihp   ?= 0.50
 
 grt: cts
@@ -193,9 +196,14 @@ route: grt
 # ns; neither held on the R6 database, where only two cells changed.
 # ECO_REPAIR_DESIGN = 0 leaves out repair_design (see eco.tcl), and
 # ECO_DONT_USE lists buffers that it may not insert.
+# One round is run on each level:
+#   ASAP7  slew, capacitance and fanout; setup by sizing to 30 ps; hold to
+#          20 ps
+#   IHP    clock nets split at 8 loads; setup by sizing to 0.05 ns; hold to
+#          0.10 ns
 ECO_SETUP_asap7        ?= 1
 ECO_SETUP_ihp          ?= 1
-ECO_SETUP_MARGIN_asap7 ?= 0
+ECO_SETUP_MARGIN_asap7 ?= 30
 ECO_SETUP_MARGIN_ihp   ?= 0.05
 ECO_CLOCK_FANOUT_asap7 ?= 0
 ECO_CLOCK_FANOUT_ihp   ?= 8
@@ -228,8 +236,9 @@ eco: route
 # sign-off read setup -22.1 ps on the reset tree, as did the flow's own
 # extraction of the final database (make correlate). The second round sizes
 # and repairs hold only, on fresh extraction, and starts each time from the
-# first round's saved database (5_4_eco.odb).
-ECO2_asap7 ?= 1
+# first round's saved database (5_4_eco.odb). With the fanout trees built
+# at placement, release 1.2 runs without it.
+ECO2_asap7 ?= 0
 ECO2_ihp   ?= 0
 ECO2_SETUP_MARGIN_asap7 ?= 5
 ECO2_ARGS = ECO_SETUP=1 ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN_$(KIT)) ECO_REPAIR_DESIGN=0 ECO_DONT_USE="" \
@@ -244,33 +253,10 @@ ifeq ($(ECO2_$(KIT)),1)
 	    cp $(FINAL)/5_route.odb $(FINAL)/5_6_eco2.odb && cp $(FINAL)/5_route.sdc $(FINAL)/5_6_eco2.sdc,$(ECO2_ARGS))
 endif
 
-# A third round (ECO3_<kit> = 1) rebuilds the reset net's repair buffers as
-# a balanced tree on the second round's result (flow/common/eco_tree.tcl,
-# scripts/reset_tree.tcl) and routes the changed nets again. On ASAP7 in run
-# R7, after the second round, sign-off read setup -13.0 ps on 32 endpoints of
-# the segment table, all at the end of core_reset: five load_slew buffers
-# in series to its inverter in u_correct, nine more behind it, 0.60 ns from
-# the reset register. With placement estimates on that database, the tree
-# of groups of 32, 8 and 4 took the worst of those paths from +112 to +316 ps.
-# The round starts each time from the second round's saved database.
-ECO3_asap7 ?= 1
-ECO3_ihp   ?= 0
-ECO3_ARGS = ECO_TREE_NET=core_reset ECO_TREE_CELL=$(ECO_TREE_CELL_$(KIT)) ECO_TREE_LEAF=32 ECO_TREE_MID=8 \
-            ECO_TREE_ROOT=4 ECO_TREE_DEPTH=4 DETAILED_ROUTE_END_ITERATION=$(ECO_ITER_$(KIT))
-ECO_TREE_CELL_asap7 = BUFx16f_ASAP7_75t_SL
-ECO_TREE_CELL_ihp   = sg13g2_buf_8
-
-eco3: eco2
-ifeq ($(ECO3_$(KIT)),1)
-	$(call stage,eco3,$(ECO3_INPUTS),\
-	    cp $(FINAL)/5_6_eco2.odb $(FINAL)/5_route.odb && cp $(FINAL)/5_6_eco2.sdc $(FINAL)/5_route.sdc && \
-	    $(ORFS_ECO) $(ECO3_ARGS) run RUN_SCRIPT=flow/common/eco_tree.tcl RUN_LOG_NAME_STEM=5_7_eco3,$(ECO3_ARGS))
-endif
-
 # ------------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
 # ------------------------------------------------------------------------------
-final: eco3
+final: eco2
 	$(call stage,final,$(FINAL_INPUTS),\
 	    $(ORFS_ECO) do-finish && $(ORFS_ECO) do-gds)
 
@@ -283,6 +269,18 @@ check:
 	@env KIT=$(KIT) ODB=$(CHECK_ODB) LIMITS=signoff/ortalis_$(KIT).limits.toml \
 	    $$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | sed -n 's/^\([A-Z_]*\): \(.*\)/\1=\2/p') \
 	    $(OPENROAD) scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-depth
+
+# Buffer strings on nets of many loads, by the rule of the placement's
+# fanout trees (TREE_* in flow/*/place.mk)
+check-depth:
+	@mkdir -p $(LOGS)
+	@env KIT=$(KIT) ODB=$(CHECK_ODB) \
+	    $$($(ORFS) print-TREE_LIMIT print-TREE_LEAF print-TREE_BRANCH print-TREE_SPACING_UM | \
+	       sed -n 's/^TREE_\([A-Z_]*\): \(.*\)/\1=\2/p') \
+	    $(OPENROAD) scripts/buffer_depth.tcl > $(LOGS)/buffer_depth.log 2>&1; \
+	status=$$?; sed -n "/^net /,+10p" $(LOGS)/buffer_depth.log; grep "^buffer_depth" $(LOGS)/buffer_depth.log; \
+	grep -q "^buffer_depth: passed" $(LOGS)/buffer_depth.log && [ $$status = 0 ]
 
 check-slices:
 	@ODB=$(CHECK_ODB) SITES=$(RESULTS)/slice_sites.csv $(OPENROAD) scripts/check_slices.tcl

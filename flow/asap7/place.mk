@@ -21,3 +21,11 @@ export ARRAY_UNITS       = u_estimate u_correct
 export ARRAY_ROW_STEP    = 2
 export ARRAY_PITCH_SITES = 40
 export ARRAY_MAX_COLUMNS = 20
+
+# Fanout trees: 32 loads a leaf, driven by the strong LVT buffer. The
+# spacing is repair_design's own longest unbuffered wire (rsz's
+# find_max_wire_length on the placed database).
+export TREE_BUFFER_PATTERN = ^(BUF|HB)[^_]*_ASAP7
+export TREE_CELL           = BUFx16f_ASAP7_75t_L
+export TREE_LEAF           = 32
+export TREE_SPACING_UM     = 172

@@ -72,8 +72,12 @@ if {$::env(ECO_REPAIR_DESIGN)} {
         unset_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
     }
 }
+# A swapped pin keeps the extracted parasitics of the old pin, so the round
+# read its pin swaps about 20 ps kinder than the extraction after routing
+# (run R7). Setup is repaired by sizing alone, so that every changed net
+# is one whose driver or load changed size.
 if {$::env(ECO_SETUP)} {
-    repair_timing -setup -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    repair_timing -setup -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } else {
     utl::info FLW 971 "eco: setup is not repaired (ECO_SETUP = 0)"
 }

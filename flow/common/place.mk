@@ -26,3 +26,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.78
 export DONT_BUFFER_PORTS      = 1
 export TNS_END_PERCENT        = 20
+
+# Nets of more than TREE_LIMIT loads whose buffers stand deeper than a
+# balanced tree needs are rebuilt as one after design repair, ahead of
+# legalization (scripts/fanout_tree.tcl). The depth check of make check
+# (scripts/buffer_depth.tcl) holds the same rule.
+export POST_RESIZE_TCL = flow/common/place_trees.tcl
+export TREE_LIMIT      = 32
+export TREE_BRANCH     = 8

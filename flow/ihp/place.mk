@@ -25,3 +25,13 @@ export PRE_DETAIL_PLACE_TCL = flow/ihp/place_spread.tcl
 # global placement and at global route.
 export SLEW_MARGIN = 80
 export CAP_MARGIN  = 80
+
+# Fanout trees: eight loads a leaf, as the Liberty fanout limit allows. The
+# spacing is repair_design's own longest unbuffered wire (rsz's
+# find_max_wire_length on the placed database). With sg13g2_buf_8 the
+# 4,024 tree buffers took utilization from 72% to 77% (trial T2), and
+# design repair sizes up the few that need it.
+export TREE_BUFFER_PATTERN = ^sg13g2_(buf|dlygate)
+export TREE_CELL           = sg13g2_buf_4
+export TREE_LEAF           = 8
+export TREE_SPACING_UM     = 1387
