@@ -17,8 +17,13 @@ proc area_um2 {master} {
 # ------------------------------------------------------------------------------
 # Cell area with scan flops
 # ------------------------------------------------------------------------------
-# The floorplan gives every tie load its own tie cell (on IHP every flop
-# without a reset has one), and the scan swap grows the flops.
+# The floorplan gives every TIE_MAX_FANOUT tie loads a tie cell of their
+# own (one a load where it is unset; on IHP every flop without a reset has
+# a tie load), and the scan swap grows the flops.
+set tie_fanout 1
+if {[info exists ::env(TIE_MAX_FANOUT)] && $::env(TIE_MAX_FANOUT) ne ""} {
+    set tie_fanout $::env(TIE_MAX_FANOUT)
+}
 set cells 0.0
 set tie_growth 0.0
 foreach inst [$block getInsts] {
@@ -28,7 +33,8 @@ foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-            set tie_growth [expr {$tie_growth + max($loads - 1, 0) * [area_um2 $master]}]
+            set ties [expr {($loads + $tie_fanout - 1) / $tie_fanout}]
+            set tie_growth [expr {$tie_growth + max($ties - 1, 0) * [area_um2 $master]}]
         }
     }
 }
@@ -72,7 +78,7 @@ proc grid {value} { return [format %.3f [expr {round($value * 1000) / 1000.0}]] 
 
 set out [open $::env(OUT)/core_area.mk w]
 puts $out "# written by scripts/size_core.tcl"
-puts $out "# cells [format %.1f $cells] um2 with scan ([format %.1f $scan_growth] um2) and ties ([format %.1f $tie_growth] um2)"
+puts $out "# cells [format %.1f $cells] um2 with scan ([format %.1f $scan_growth] um2) and ties ([format %.1f $tie_growth] um2, $tie_fanout loads a tie)"
 puts $out "export DIE_AREA          = 0 0 [grid $die_w] [grid $die_h]"
 puts $out "export CORE_AREA         = [grid $margin] [grid $margin] [grid [expr {$die_w - $margin}]] [grid [expr {$die_h - $margin}]]"
 close $out
