@@ -294,25 +294,26 @@ u_output     east   432         297         144
 total               42,408      39,460      5,390
 ============ ====== =========== =========== ======
 
-The RTL of release 1.1 (commit ee42a00), synthesized by its own flow
+The RTL of release 1.2 (commit 91db85c), synthesized by its own flow
 settings (IHP without Yosys's generic ABC pass), gives the counts below
-(``size_table.csv`` of run R6). The read stage adds 164 flops to
-``u_access``, 83 of them sign copies and constant zeros that hierarchical
-synthesis keeps (design review, R5).
+(``size_table.csv`` of run R10). The read stage holds only the bits of each
+unit's read value that carry information, 77 flops (design review, R5),
+and ``read_data`` takes 19, so ``u_access`` has 223 flops against 319 in
+release 1.1.
 
 ============ ====== =========== =========== ======
 Unit         Region ASAP7 cells IHP cells   Flops
 ============ ====== =========== =========== ======
-u_correct    west   13,177      13,021      1,524
-u_estimate   west   6,547       7,468       1,491
+u_correct    west   13,178      13,047      1,524
+u_estimate   west   6,544       7,435       1,491
 u_schedule   west   2,189       2,288       548
 u_fabric     west   783         818         150
-u_access     west   1,217       1,307       319
+u_access     west   860         867         223
 u_registers  west   307         265         39
 u_predict    array  12,270      16,913      1,122
-u_update     array  3,655       4,667       426
+u_update     array  3,434       4,660       426
 u_output     east   432         373         144
-total               40,608      47,157      5,769
+total               40,028      46,703      5,673
 ============ ====== =========== =========== ======
 
 IHP stays 32% over its planned size at the smallest accepted tap count. The
@@ -446,7 +447,7 @@ is flat, so flat timing across a hierarchy does not apply. The targets that
 the command does not measure (utilization, outline, pin sides, chains,
 slice placement, SLVT share) are held by the project's own scripts.
 
-The RTL is frozen at commit ``ee42a00``: the files in ``rtl/`` are those of
+The RTL is frozen at commit ``91db85c``: the files in ``rtl/`` are those of
 that commit. Until release, an RTL change is allowed when a report, a
 review finding or a failing test gives its reason; it reruns the bench,
 coverage and mutants, and moves the freeze commit named here.
