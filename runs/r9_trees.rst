@@ -109,8 +109,8 @@ ASAP7 cell area at grt     6,066.7 um2      6,184.1 um2      6,209.4 um2
 IHP nets rebuilt           none             209              209
 IHP placement              +0.04 ns         +0.12 ns         +0.03 ns
 IHP after clock tree       +0.03 ns         +0.08 ns         -0.04 ns
-IHP grt, before repair     -0.392 ns, 1,553 -0.373 ns, 1,489 see below
-IHP grt, after repair      +0.094 ns        -0.033 ns        see below
+IHP grt, before repair     -0.392 ns, 1,553 -0.373 ns, 1,489 -0.383 ns, 1,501
+IHP grt, after repair      +0.094 ns        -0.033 ns        +0.028 ns
 IHP depth check            111 fail         12 fail          0 fail
 IHP cell area at placement 776,220 um2      839,610 um2      839,866 um2
 ========================== ================ ================ ================
@@ -123,8 +123,9 @@ limits timing there any more, so the write strobes and the reset are not
 duplicated in the RTL. On IHP the worst paths at global route are the
 predictor's partial sums and single-load wire strings (six ``wire``
 buffers in series on one net of ``u_correct``), which the trees do not
-touch; its setup repair at global route ended 0.13 ns lower in T12 than in
-the release 1.1 flow. The ``sg13g2_buf_8`` trees raised IHP utilization
+touch; its setup repair at global route, which aims at 0.50 ns, ended
+0.07 to 0.13 ns lower in T12 and T13 than in the release 1.1 flow, each
+time on a partial sum of the predictor. The ``sg13g2_buf_8`` trees raised IHP utilization
 from 72% to 77% at global route, so the IHP trees use ``sg13g2_buf_4``.
 
 Placement took 507 to 554 s against 372 to 386 s (the rebuild and the

@@ -19,7 +19,10 @@ the flow's worst hold slack after the clock tree. Rows at sign-off give
 every corner; cell area of all cells but fill; rows at release are those of
 the release runs under the release bars: release 1.0, commit ``82d9c6d``,
 and release 1.1, commit ``a476876``), and DRC
-says whether its ``drc`` item found violations.
+says whether its ``drc`` item found violations. Trials T11 to T13 ran
+working copies of the flow scripts that commit c9ea780 then took, on the
+RTL and floorplan of commit 165fb73, and T11's slack is that of the
+floorplan with ideal clocks and no wires (run record R9).
 
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 Run Kit   Commit  TAPS Stage     WNS      TNS       Hold     Overflow DRC Cell area
@@ -63,6 +66,19 @@ R7  asap7 64521ff 8    sign-off  -13.0 ps -232 ps   +20.0 ps 0        n/a n/a
 R8  asap7 9f95dfc 8    sign-off  +13.1 ps 0         +20.0 ps 0        no  6,063 um2
 R8  asap7 a476876 8    release   +13.1 ps 0         +20.0 ps 0        no  6,063 um2
 R8  ihp   a476876 8    release   +0.07 ns 0         +0.09 ns 0        no  868,934 um2
+R9  asap7 165fb73 8    placement -32.6 ps -114 ps   n/a      n/a      n/a 5,594 um2
+R9  asap7 165fb73 8    grt       +10.3 ps 0         +20.0 ps 0        n/a 6,067 um2
+R9  ihp   165fb73 8    placement +0.04 ns 0         n/a      n/a      n/a 776,220 um2
+R9  ihp   165fb73 8    grt       +0.09 ns 0         +0.10 ns 0        n/a 868,575 um2
+T11 asap7 165fb73 8    floorplan -89.6 ps n/a       n/a      n/a      n/a n/a
+T12 asap7 165fb73 8    placement +11.8 ps 0         n/a      n/a      n/a 5,697 um2
+T12 asap7 165fb73 8    grt       +10.0 ps 0         +20.0 ps 0        n/a 6,184 um2
+T12 ihp   165fb73 8    placement +0.12 ns 0         n/a      n/a      n/a 839,610 um2
+T12 ihp   165fb73 8    grt       -0.03 ns -0.1 ns   +0.10 ns 0        n/a 932,168 um2
+T13 asap7 165fb73 8    placement +9.5 ps  0         n/a      n/a      n/a 5,718 um2
+T13 asap7 165fb73 8    grt       +10.1 ps 0         +20.0 ps 0        n/a 6,209 um2
+T13 ihp   165fb73 8    placement +0.03 ns 0         n/a      n/a      n/a 839,866 um2
+T13 ihp   165fb73 8    grt       +0.03 ns 0         +0.10 ns 0        n/a n/a
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -96,4 +112,7 @@ Record                       Subject
                              RTL, IHP record, second ASAP7 ECO round
 ``r8_release.rst``           ASAP7 reset tree rebuilt by an ECO round,
                              ASAP7 record, release 1.1
+``r9_trees.rst``             buffer-depth check, gain buffering (T11) and
+                             fanout trees at placement (T12, T13) against
+                             the release 1.1 flow
 ============================ ================================================
