@@ -35,7 +35,3 @@ export TREE_BUFFER_PATTERN = ^sg13g2_(buf|dlygate)
 export TREE_CELL           = sg13g2_buf_4
 export TREE_LEAF           = 8
 export TREE_SPACING_UM     = 1387
-
-# The held read registers of the segment and level tables move to their
-# table's read driver after global placement (place_held.tcl)
-export POST_GLOBAL_PLACE_TCL = flow/ihp/place_held.tcl

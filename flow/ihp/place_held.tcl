@@ -7,7 +7,9 @@
 # repeaters to it: -0.049 ns at the ECO of run R10, which sizing could not
 # mend. Each held register of the segment and level tables, with the
 # single-load cells of u_access that feed its D pin, moves to the driver of
-# the value that it holds. Legalization and repair follow in the next steps.
+# the value that it holds. It runs after the spread of place_spread.tcl,
+# which had taken segment_held[0..2] back to x = 817 to 824 um when the
+# move came right after global placement. Legalization and repair follow.
 
 set block [ord::get_db_block]
 set moved 0

@@ -15,6 +15,10 @@ global_placement -skip_initial_place -skip_io \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# The held read registers go back beside their tables, where the spread
+# had taken three of them back to read_data (place_held.tcl)
+source flow/ihp/place_held.tcl
+
 # Buffers that the spread moved into a fence join its group, as the hook
 # above does for those placed there before it. On the wider west region of
 # commit 4ea7701 one repair buffer (wire21246, sg13g2_buf_8) was left in the
