@@ -26,6 +26,10 @@ export PRE_DETAIL_PLACE_TCL = flow/ihp/place_spread.tcl
 export SLEW_MARGIN = 80
 export CAP_MARGIN  = 80
 
+# Fanout trees are built after the spread (place_spread.tcl), not after
+# design repair.
+export POST_RESIZE_TCL =
+
 # Fanout trees: eight loads a leaf, as the Liberty fanout limit allows. The
 # spacing is repair_design's own longest unbuffered wire (rsz's
 # find_max_wire_length on the placed database). With sg13g2_buf_8 the

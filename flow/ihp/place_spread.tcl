@@ -15,6 +15,12 @@ global_placement -skip_initial_place -skip_io \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# Fanout trees come after the spread, which had moved each tree's top
+# buffer from its driver to its children's centroid: on the IHP build of
+# run R10 the scan_en port then crossed two repeaters to the tree, and the
+# net failed the depth check (9 levels, 7 allowed).
+source flow/common/place_trees.tcl
+
 # The held read registers go back beside their tables, where the spread
 # had taken three of them back to read_data (place_held.tcl)
 source flow/ihp/place_held.tcl
