@@ -7,7 +7,8 @@
 # repeaters to it: -0.049 ns at the ECO of run R10, which sizing could not
 # mend. Each held register of the segment and level tables, with the
 # single-load cells of u_access that feed its D pin, moves to the driver of
-# the value that it holds. It runs after the spread of place_spread.tcl,
+# the value that it holds, the one single-load net that enters the cone
+# from outside u_access (the enable comes from a tree). It runs after the spread of place_spread.tcl,
 # which had taken segment_held[0..2] back to x = 817 to 824 um when the
 # move came right after global placement. Legalization and repair follow.
 
@@ -44,7 +45,7 @@ foreach inst [$block getInsts] {
             foreach input [$cell getITerms] {
                 if {[$input isInputSignal]} { lappend pending $input }
             }
-        } elseif {![string match u_access/* [$cell getName]]} {
+        } elseif {![string match u_access/* [$cell getName]] && $loads == 1} {
             lappend sources [$cell getLocation]
         }
     }
