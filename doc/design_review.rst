@@ -153,10 +153,13 @@ write-back at E. The findings:
 ==== ======== ============================================ ============================================ ==========================
 Case Severity Failing case                                 Fix                                          Cover
 ==== ======== ============================================ ============================================ ==========================
-R1   medium   Nothing places the held registers, so the    None in the RTL. The held registers are      IHP global-route timing of
-              wire from the segment table could still      placed by timing; the IHP sign-off of run    run R6 (entry select to
-              reach ``segment_held`` late (about 0.6 ns    R6 times both halves of the path.            ``segment_held`` and held
-              by an estimate from trial T10's path).                                                    value to ``read_data``)
+R1   medium   Nothing places the held registers, so the    It happened in the first build of release    IHP global-route timing of
+              wire from the segment table could still      1.2 (run R10): three held bits sat beside    run R6 (entry select to
+              reach ``segment_held`` late (about 0.6 ns    ``read_data``, 420 um from the table, and    ``segment_held`` and held
+              by an estimate from trial T10's path).       read -0.049 ns at the ECO. The IHP flow now  value to ``read_data``);
+                                                           places the held registers of the segment     IHP global route of run
+                                                           and level tables beside their table's read   R10, 0.047 ns after repair
+                                                           driver (``flow/ihp/place_held.tcl``).        with the placement
 R2   medium   A mutant that writes ``read_data`` at E + 1  An extra bench with back-to-back reads of    extra bench, section 7 of
               from the segment table's value directly      segment 16's terms while its estimator       the verification plan
               (the contents after E) passes all twelve     writes back, each read checked against the   (``test=read_stage``);

@@ -79,6 +79,11 @@ T13 asap7 165fb73 8    placement +9.5 ps  0         n/a      n/a      n/a 5,718 
 T13 asap7 165fb73 8    grt       +10.1 ps 0         +20.0 ps 0        n/a 6,209 um2
 T13 ihp   165fb73 8    placement +0.03 ns 0         n/a      n/a      n/a 839,866 um2
 T13 ihp   165fb73 8    grt       +0.03 ns 0         +0.10 ns 0        n/a n/a
+R10 asap7 5935437 8    placement +13.0 ps 0         n/a      n/a      n/a 5,636 um2
+R10 asap7 5935437 8    grt       +40.0 ps 0         +20.0 ps 0        n/a 6,144 um2
+R10 ihp   5935437 8    placement +0.17 ns 0         n/a      n/a      n/a 792,811 um2
+R10 ihp   5935437 8    grt       -0.18 ns -1.2 ns   +0.10 ns 0        n/a 885,215 um2
+R10 ihp   b0d86c5 8    grt       +0.05 ns 0         +0.10 ns 0        n/a 878,197 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -115,4 +120,6 @@ Record                       Subject
 ``r9_trees.rst``             buffer-depth check, gain buffering (T11) and
                              fanout trees at placement (T12, T13) against
                              the release 1.1 flow
+``r10_release.rst``          release 1.2 build from an empty folder, IHP
+                             held registers and trees after the spread
 ============================ ================================================

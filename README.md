@@ -9,11 +9,13 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 `ortalis_asap7` on ASAP7 at 1.125 GHz and level `ortalis_ihp` on IHP SG13G2
 at 183 MHz.
 
-**Status: release 1.1 (commit a476876) has both levels signed off:
+**Status: release 1.1 (commit a476876) is the signed-off release:
 `ortalis_asap7` and `ortalis_ihp` gave SIGNOFF PASS under the release bars
-in its release run (run R8, record `runs/r8_release.rst`).** Release 1.0
-(commit 82d9c6d) had `ortalis_asap7` signed off and `ortalis_ihp` open on
-setup (-0.94 ns on 1,379 endpoints at the slow corner).
+in its release run (run R8, record `runs/r8_release.rst`). Release 1.2,
+which builds the nets of many loads as balanced trees at placement, is not
+yet signed off (see "Release 1.2" below).** Release 1.0 (commit 82d9c6d)
+had `ortalis_asap7` signed off and `ortalis_ihp` open on setup (-0.94 ns on
+1,379 endpoints at the slow corner).
 
 Release 1.1 revises the RTL for that open item (section 9 of the
 specification): a register stage on the configuration read (commit ee42a00,
@@ -22,10 +24,11 @@ finding R2). The IHP flow keeps prefix adders in synthesis, holds design
 repair to a fifth of the Liberty slew and capacitance limits, shares tie
 cells, sizes for setup in its ECO, places every pin at its committed
 pin-order file and spreads its placement within the fences (run record R6).
-The ASAP7 flow adds two ECO rounds on the routed database (run records R7
-and R8): `eco2` repairs hold and sizes for setup on parasitics extracted from
-the first round's result, and `eco3` replaces the reset net's repair
-buffers in series (5 and 9 deep, 0.60 ns) by a balanced tree.
+The ASAP7 flow of release 1.1 adds two ECO rounds on the routed database
+(run records R7 and R8): `eco2` repairs hold and sizes for setup on
+parasitics extracted from the first round's result, and `eco3` replaces
+the reset net's repair buffers in series (5 and 9 deep, 0.60 ns) by a
+balanced tree. Release 1.1 stays buildable from its commit.
 
 | Level | Setup, slow | Hold, fast | Cell area | Power (workload, typical) | IR drop | Checks |
 |---|---|---|---|---|---|---|
@@ -54,6 +57,65 @@ the output strip at the east edge) and `doc/images/ortalis_asap7_congestion.png`
 its global-route usage per layer. `doc/images/ortalis_ihp_placed.png`,
 `ortalis_ihp_congestion.png` and `ortalis_ihp_routed.png` show the IHP
 block of run R7 in the same way.
+
+## Release 1.2
+
+Release 1.2 takes its timing from placement instead of net-by-net repair
+after routing. Design repair, and ABC on ASAP7, strung the buffers of a net
+of many loads in series along its Steiner tree (18 deep on `scan_en`, 16
+on the segment table's read select, 11 on a write strobe of 1,258 loads in
+the release 1.1 flow's ASAP7 placement). The changes:
+
+* Every net of more than 32 loads whose buffers stand deeper than a
+  balanced tree and its wire need is rebuilt as a bisection tree ahead of
+  legalization (`scripts/fanout_tree.tcl`, leaves of 32 loads on ASAP7 and
+  8 on IHP, the top buffer at the driver), on both kits by the same
+  scripts: after design repair on ASAP7, after the placement spread on IHP.
+  `make check` holds every net to the depth rule of
+  `scripts/buffer_depth.tcl`, which the release 1.1 flow fails (46 ASAP7
+  and 111 IHP nets at placement, run record R9).
+* The tool's gain buffering (`repair_design -pre_placement`) was tried
+  first and made 7,277 buffers and deeper strings (run record R9).
+* On ASAP7 the worst path at global route moved from the segment table
+  (-102.6 ps before repair) to the predictor's partial sums (-29.2 ps), so
+  no register is duplicated in the RTL.
+* Stage `eco3` is retired, ASAP7 runs one ECO round, and the ECO rounds size
+  for setup without pin swaps, cloning or buffer removal, whose nets kept
+  their old parasitics. ASAP7 repairs setup to 40 ps at global route and to
+  30 ps in its ECO round.
+* On IHP the held read registers of the segment and level tables are placed
+  beside their table's read driver (`flow/ihp/place_held.tcl`): in the
+  first build of release 1.2 three of them sat beside `read_data`, 420 um
+  from the table, and the ECO round read setup -0.049 ns on one of them
+  (run record R10).
+* The RTL holds only the information bits of each read value (design
+  review R5, `u_access` from 319 to 223 flops) and corrects the comment of
+  R4. The RTL freeze moves to commit 91db85c.
+* The read review bench (`make read-review-bench`) is committed and found
+  that four core cycles of `fab_rst_n` do not hold at a core period 1.2
+  times the fabric period; interface section 5.3 now asks six above a ratio
+  of 1 (design review R9).
+* `scripts/size_core.tcl` counts one tie cell for every eight IHP tie loads.
+
+Release 1.2 is not yet signed off. Run R10 (`RECORD=1 make signoff` in a
+clean clone of commit 5935437, build folder empty) gave ASAP7 +13.0 ps at
+placement with ideal clocks (release 1.1 flow: -32.6 ps) and +40.0 ps
+after the global-route repair, with no net too deep at placement or global
+route. Its detailed route took 13,725 s on 8 threads (twelve passes, 19,887
+violations after the first, none after the last), and its one ECO round
+read +5.2 ps of setup and +17.9 ps of hold on its own extraction before
+repair; that round was still routing its 188 changed nets, and sign-off had
+not run, when this state was written. The IHP level of that run reached its
+final database, but the ECO round's own extraction read setup -0.049 ns on
+one endpoint (`segment_held[0]`) that sizing could not mend, and the final
+database failed the depth rule on `scan_en` (9 levels, 7 allowed).
+Commits 40fb73d to b0d86c5 mend both on IHP. An IHP build of b0d86c5 from
+an empty folder read +0.047 ns after the global-route repair (-0.178 ns
+before the change) with no net too deep, and its ECO round read +0.03 ns
+on its own extraction before repair (two endpoints under its 0.05 ns
+margin) and +0.10 ns after; its sign-off had not run either. The figures
+of the tables below stay those of release 1.1 until release 1.2 is signed
+off.
 
 ## Targets and results of release 1.1
 
@@ -120,24 +182,24 @@ placed at the committed pin-order files, the abstract declares `SYMMETRY X`
 and `make views` reads each level's abstract and models into a small parent
 (`make parent-check`), and the clock report gives arrivals by class.
 
-Open after release 1.1:
+Items that release 1.1 left open and that release 1.2 takes up: the
+serial repair-buffer strings (trees at placement and the depth check), the
+ECO rounds' pin swaps on parasitics that they cannot update (setup is now
+sized only), the review's items R4 and R5 (commit 91db85c), and the tie
+count of `scripts/size_core.tcl`. A rebuild of commit 165fb73 from an empty
+build folder was reported with release 1.1's figures and SIGNOFF PASS under
+`--release` on both levels (ASAP7 in 7 h 9 min on 8 threads); it is not
+among the run records of this repository.
 
-* The serial repair-buffer trees that design repair makes at placement are
-  rebuilt only on the reset net, by an ECO round on the routed database
-  (`eco3`). On the ASAP7 database of run R7, 109 such trees were 3 or more
-  buffers deep, and the worst path of release 1.1 (+13.1 ps) crosses one
-  (`u_access/access_write[0]`, 11 deep over 1,258 loads). Building balanced
-  trees at placement would rebuild both levels and has not been tried.
-* The ECO rounds swap pins on parasitics that they cannot update (run
-  record R7, section 7).
-* The ASAP7 level of release 1.1 has not been rebuilt from an empty build
-  folder to its final database (see above).
-* Found by the review of the read stage and left for the next RTL change,
-  since any change to `rtl/` rebuilds both levels: a comment in
-  `ortalis_access.sv` that places the acknowledge a cycle late (R4), and 83
-  held flops that are sign copies or constant zeros (R5).
-* `scripts/size_core.tcl` still counts a tie cell per tied pin in its
-  estimate, although the IHP floorplan now shares them by eight.
+Open:
+
+* Release 1.2: sign-off of both levels (`make signoff` with `RECORD=1`),
+  then `RELEASE=1 make signoff` from a clean clone whose build folder starts
+  empty, and the datasheet, views and pictures of release 1.2. The ASAP7
+  target of +27 ps of setup at sign-off and the build time (under release
+  1.1's) are not yet measured.
+* The ASAP7 detailed route takes about 3 to 4 hours on 8 threads, most of
+  it in tail passes over a few dozen violations (run records R7 and R10).
 * The clock paths of the write-back share no trunk (reconvergence pessimism
   0.000), which costs about 0.15 ns of derate on IHP; no shared trunk was
   tried.
@@ -171,31 +233,35 @@ it uses and stops when a tool is missing.
 The test command is `make ci`. It runs, side by side, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels and the flow through
 placement on both kits, then `signoff run --early` on each placed database,
-the floorplan and scan check, the slice placement check, the scan shift
-simulation on both placed netlists with its failing-netlist check, the clock
-report's failure on a database without a clock tree, and the Icarus
-four-state check, and ends with a line of passed and failed counts. It took
+the floorplan and scan check with the buffer-depth check, the slice
+placement check, the scan shift simulation on both placed netlists with its
+failing-netlist check, the clock report's failure on a database without a
+clock tree, the Icarus four-state check and the read review bench, and ends
+with a line of passed and failed counts. It took
 15 min 11 s in a clean clone with an empty home on 15 cores at commit
 82d9c6d (17 of 17 steps passed), and 17 of 17 at commit 133afac in 17 min
 43 s, beside two flow builds (at e8cd0d1 and 4ea7701 it had failed on the
 IHP placement, run record R6). At commit c8a4ff7, which adds the `tb/pending` row and stage `eco2`,
 it passed 17 of 17 in a clean clone with an empty home in about 16 min 40 s,
 and at commit 9f95dfc, which adds stage `eco3`, 17 of 17 in 1,116 s (beside
-an ASAP7 detailed route). The two function runs go one after the
+an ASAP7 detailed route). At commit b0d86c5, with the fanout trees, the
+depth check and the read review bench, it passed 18 of 18 in a clean clone
+with an empty home in 2,168 s, at a lower priority beside an ASAP7
+detailed route and an IHP build. The two function runs go one after the
 other, because run side by side the mutation check once failed to start a
 bench script ("Text file busy").
 
 | Command | Effect |
 |---|---|
 | `make place KIT=asap7` | synthesis, floorplan, scan swap, placement, stitching (also `KIT=ihp`) |
-| `make final KIT=asap7` | clock tree, routing, ECO on the routed database (on ASAP7 a second ECO round, `eco2`, on parasitics extracted from the first round's result, and a third, `eco3`, that rebuilds the reset net's repair buffers as a balanced tree), final database and GDS |
+| `make final KIT=asap7` | clock tree, routing, one ECO round on the routed database (`ECO2_asap7=1` adds a second, on parasitics extracted from the first round's result), final database and GDS |
 | `make signoff` | both levels to GDS, the own checks below, and `signoff run` on each level (`LEVELS=ihp` for one; `NUM_CORES_asap7=8 NUM_CORES_ihp=6` for threads by level; `RECORD=1` has `signoff run --record` write `runs/signoff.csv`, `RELEASE=1` applies the release bars with `--release` and compares the figures with that file, so it runs without `RECORD=1`) |
 | `make views KIT=asap7` | LEF, Liberty per corner, GDS, netlist, SPEF, SDC of modes `func` and `shift` and pin-order files in `build/asap7/views/`, then the Liberty port arcs against the SDC (`scripts/port_timing.py`); the committed pin-order files are in `views/` |
 | `make clock-report KIT=asap7` | clock skew and insertion delay at three corners against their targets |
 | `make scan-sim KIT=asap7` | scan shift simulation through every chain of the final netlist |
 | `make correlate KIT=ihp` | worst setup slack of one database (`CORRELATE_ODB=`) from placement and global-route estimates and from extraction with sign-off's capacitance factor |
 | `make pictures KIT=asap7` | placed picture with unit legend, global-route congestion map per layer and, with a GDS, the routed picture in `doc/images/` |
-| `make check KIT=asap7` | outline, utilization, pin sides, layers, chains, supplies, SLVT share (`CHECK_ODB=` for another stage) |
+| `make check KIT=asap7` | outline, utilization, pin sides, layers, chains, supplies, SLVT share, then `make check-depth`: the buffer strings of every net of more than 32 loads against the rule of `scripts/buffer_depth.tcl` (`CHECK_ODB=` for another stage) |
 | `make check-slices KIT=asap7` | tap-array registers against their sites |
 | `make -f tb/Makefile bench` | the twelve testbench runs on the RTL |
 | `make -f tb/Makefile fill-error` | fill error of the model in both bands |
@@ -203,6 +269,7 @@ bench script ("Text file busy").
 | `make synth-timing KIT=ihp` | slow-corner timing of the synthesized netlist by path class, with each worst path's depth in cells |
 | `make parent-check KIT=asap7` | the level's abstract and models in a small parent (four instances in R0 and MX on ASAP7, one on IHP), placed, globally routed and timed; `make parent-check-fails` feeds it broken inputs |
 | `make read-stage-bench` | the extra bench on the RTL at both kits' clocks: segment reads against estimator write-backs, core reset sweep |
+| `make read-review-bench` | the read review bench at both kits' clocks: reads of every table against its contents after E - 1, stamps, busy, resets in each cycle of a transfer, clock ratios 1.2 and 1.5, and a four-state run in Icarus; `make read-review-bench-fails` runs it on four mutants of the read stage, each of which must fail |
 | `signoff run signoff/ortalis_asap7.toml` | the whole sign-off of one level |
 
 Each flow stage keeps a stamp with a hash of its inputs and settings, and
