@@ -122,8 +122,33 @@ Its detailed route took 4,546 s (passes to 0, then antenna rounds), and
 its ECO round (667 s) read +0.03 ns of setup and +0.08 ns of hold on its
 own extraction before repair, sized two endpoints under its 0.05 ns margin,
 routed 32 nets again, and read +0.10 ns after, with the changed nets on
-placement estimates. Sign-off had not run on it when this record was
-written.
+placement estimates. ``LEVELS=ihp RECORD=1 NUM_CORES_ihp=6 make signoff``
+in that clone (commit b0d86c5, every stage up to date) then passed every
+own check, the depth check on the final database among them, and
+sign-off, after the ASAP7 detailed route and beside its ECO round:
+
+.. code-block:: text
+
+   PASS  final_ihp, floorplan_ihp, slices_ihp, clocks_ihp, scan_ihp, views_ihp, xcheck
+   PASS  slack        30 of 30 items passed, 180 s
+   PASS  lvs          8 of 8 items passed, 611 s
+   PASS  drc          3 of 3 items passed, 1598 s
+   figures: synth_cells=46703 cell_area_um2=8.7864e+05 wire_length_um=2.7891e+06 power_mw=80.178
+            period_ns=5.464 setup_slack_ns=0.095929 hold_slack_ns=0.097653 timed_endpoints=22368
+   SIGNOFF PASS ortalis_ihp: 28 passed; not applicable: lock, frozen, macros, levels, faults, record
+
+========================= ===================== =====================
+Figure                    Release 1.1 (run R8)  b0d86c5 (run R10)
+========================= ===================== =====================
+Setup, slow corner        +0.074 ns             +0.096 ns
+Hold, fast corner         +0.085 ns             +0.098 ns
+Cell area                 868,934 um2           878,641 um2
+Cells of the netlist      47,142                46,703
+Wire length               2,743,870 um          2,789,120 um
+Power, workload, typical  81.80 mW              80.18 mW
+========================= ===================== =====================
+
+Its figures are in ``runs/signoff.csv``.
 
 3 ASAP7
 =======
@@ -145,10 +170,8 @@ sign-off had not run.
 4 What this run leaves
 ======================
 
-* Sign-off of both levels: ASAP7 of this run, IHP of the build of
-  b0d86c5. Only then are the ASAP7 aim of +27 ps, the IHP figure against
-  release 1.1's +0.074 ns and the depth check on the final databases
-  known.
+* Sign-off of the ASAP7 level. Only then are the ASAP7 aim of +27 ps and
+  the depth check on its final database known.
 * The release run from a clean clone whose build folder starts empty.
 * The build time: to global route, ASAP7 took 1,225 s without the
   floorplan (release 1.1, run R7: 973 s), and its detailed route 13,725 s

@@ -16,16 +16,16 @@ ortalis_asap7,timed_endpoints,22752
 ortalis_asap7,wire_length_um,222464
 ortalis_ihp,bench_latency_cycles,12
 ortalis_ihp,bench_samples_per_cycle,1
-ortalis_ihp,cell_area_um2,868934
+ortalis_ihp,cell_area_um2,878641
 ortalis_ihp,core_area_um2,1.21034e+06
 ortalis_ihp,die_area_um2,1.24933e+06
 ortalis_ihp,excepted_endpoints,6981
 ortalis_ihp,exceptions,12
-ortalis_ihp,hold_slack_ns,0.085012
+ortalis_ihp,hold_slack_ns,0.097653
 ortalis_ihp,max_delays_ns,65.464
 ortalis_ihp,period_ns,5.464
-ortalis_ihp,power_mw,81.8042
-ortalis_ihp,setup_slack_ns,0.074458
-ortalis_ihp,synth_cells,47142
-ortalis_ihp,timed_endpoints,22752
-ortalis_ihp,wire_length_um,2.74387e+06
+ortalis_ihp,power_mw,80.1781
+ortalis_ihp,setup_slack_ns,0.095929
+ortalis_ihp,synth_cells,46703
+ortalis_ihp,timed_endpoints,22368
+ortalis_ihp,wire_length_um,2.78912e+06

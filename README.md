@@ -113,9 +113,12 @@ Commits 40fb73d to b0d86c5 mend both on IHP. An IHP build of b0d86c5 from
 an empty folder read +0.047 ns after the global-route repair (-0.178 ns
 before the change) with no net too deep, and its ECO round read +0.03 ns
 on its own extraction before repair (two endpoints under its 0.05 ns
-margin) and +0.10 ns after; its sign-off had not run either. The figures
-of the tables below stay those of release 1.1 until release 1.2 is signed
-off.
+margin). `LEVELS=ihp RECORD=1 make signoff` on that build gave SIGNOFF PASS
+for `ortalis_ihp` (28 checks, every own check passed with the depth check
+on the final database): setup +0.096 ns, hold +0.098 ns, cell area 878,641
+um2, power 80.18 mW, recorded in `runs/signoff.csv` (run record R10). The
+figures of the tables below stay those of release 1.1 until both levels of
+release 1.2 are signed off.
 
 ## Targets and results of release 1.1
 
