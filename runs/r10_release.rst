@@ -27,9 +27,9 @@ placement           370 s          368 s          529 s
 clock tree          206 s          141 s          123 s
 global route        559 s          389 s          965 s
 detailed route      13,725 s       11,017 s       4,029 s
-ECO rounds          running        3,285, 3,031   1,408 s
+ECO rounds          4,984 s        3,285, 3,031   1,408 s
                                    and 3,355 s
-final database      not yet run    132 s          218 s
+final database      147 s          132 s          218 s
 =================== ============== ============== ==============
 
 The figures of each stage follow. At placement the clocks are ideal, and
@@ -163,18 +163,56 @@ Its one ECO round read, on its own extraction before repair, setup +5.19
 ps and hold +17.92 ps. ``repair_design`` inserted 43 buffers on 23 nets
 with slew violations, sizing changed the Vt of one cell, hold repair
 inserted 59 buffers, and the round read setup +30.04 ps and hold +20.00 ps
-after, with the changed nets on placement estimates. It was routing its
-188 changed nets when this record was written; the final database and
-sign-off had not run.
+after, with the changed nets on placement estimates. Its router passes
+over the 188 changed nets left 1,667, 823, 793, 16, 1, 1 and 0 violations
+(4,984 s for the round), and the final database took 147 s. The ASAP7
+build took 20,155 s (5 h 36 min) from an empty folder, against 21,793 s
+for the stages of runs R7 and R8 and 7 h 9 min in the rebuild of 165fb73
+reported with release 1.1.
+
+``LEVELS=asap7 RECORD=1 NUM_CORES_asap7=8 make signoff`` then ran in the
+same clone (every stage up to date; the two-level script of this run had
+been stopped before its checks, so that the checks of its IHP level, whose
+flow had since changed, did not run ahead of ASAP7's):
+
+.. code-block:: text
+
+   PASS  final_asap7, floorplan_asap7, slices_asap7, clocks_asap7, scan_asap7, views_asap7, xcheck
+   PASS  slack        30 of 30 items passed, 121 s
+   PASS  lvs          7 of 7 items passed, 174 s
+   PASS  drc          3 of 3 items passed, 370 s
+   figures: synth_cells=40028 cell_area_um2=6120.7 wire_length_um=2.2975e+05 power_mw=17.548
+            period_ns=0.8888 setup_slack_ns=0.034448 hold_slack_ns=0.002278 timed_endpoints=22368
+   SIGNOFF PASS ortalis_asap7: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
+
+========================= ===================== =====================
+Figure                    Release 1.1 (run R8)  Run R10
+========================= ===================== =====================
+Setup, slow corner        +13.1 ps              +34.4 ps
+Hold, fast corner         +20.0 ps              +2.3 ps
+Cell area                 6,063 um2             6,121 um2
+Cells of the netlist      40,608                40,028
+Wire length               222,464 um            229,747 um
+Power, workload, typical  17.04 mW              17.55 mW
+Core clock skew, slow     33 ps                 39 ps
+ECO rounds                3                     1
+========================= ===================== =====================
+
+The depth check passed on the final database (211 nets of more than 32
+loads, none too deep). The hold margin is thin: the worst hold path, at
+the fast corner, runs from ``u_estimate/g_entry[27].entry_select`` to
+``g_entry[28].level_entry[2]`` (+2.3 ps), the kind of path whose hold the
+first ECO round of run R7 read on its old parasitics, and which its second
+round (``ECO2_asap7 = 1``) repaired on fresh extraction.
 
 4 What this run leaves
 ======================
 
-* Sign-off of the ASAP7 level. Only then are the ASAP7 aim of +27 ps and
-  the depth check on its final database known.
-* The release run from a clean clone whose build folder starts empty.
-* The build time: to global route, ASAP7 took 1,225 s without the
-  floorplan (release 1.1, run R7: 973 s), and its detailed route 13,725 s
-  against 11,017 s; one ECO round replaces three (3,285, 3,031 and 3,355 s in runs
-  R7 and R8). Whether the whole build ends under release 1.1's is not yet
-  known.
+* Both levels of release 1.2's flow have SIGNOFF PASS with every own check
+  passing: ASAP7 from this run (commit 5935437, whose ASAP7 stage inputs
+  equal those of b0d86c5) and IHP from the build of b0d86c5. The release
+  run, ``RELEASE=1 make signoff`` from a clean clone whose build folder
+  starts empty, has not run, and release 1.2 is not yet named.
+* ASAP7 hold at sign-off is +2.3 ps against release 1.1's +20.0 ps.
+* The detailed route's tail passes take most of the ASAP7 build (13,725 s
+  of 20,155 s).

@@ -84,6 +84,7 @@ R10 asap7 5935437 8    grt       +40.0 ps 0         +20.0 ps 0        n/a 6,144 
 R10 ihp   5935437 8    placement +0.17 ns 0         n/a      n/a      n/a 792,811 um2
 R10 ihp   5935437 8    grt       -0.18 ns -1.2 ns   +0.10 ns 0        n/a 885,215 um2
 R10 ihp   b0d86c5 8    grt       +0.05 ns 0         +0.10 ns 0        n/a 878,197 um2
+R10 asap7 5935437 8    sign-off  +34.4 ps 0         +2.3 ps  0        no  6,121 um2
 R10 ihp   b0d86c5 8    sign-off  +0.10 ns 0         +0.10 ns 0        no  878,641 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 

@@ -1,19 +1,19 @@
 name,figure,value
 ortalis_asap7,bench_latency_cycles,12
 ortalis_asap7,bench_samples_per_cycle,1
-ortalis_asap7,cell_area_um2,6062.73
+ortalis_asap7,cell_area_um2,6120.65
 ortalis_asap7,core_area_um2,9123.84
 ortalis_asap7,die_area_um2,9572.56
 ortalis_asap7,excepted_endpoints,6981
 ortalis_asap7,exceptions,12
-ortalis_asap7,hold_slack_ns,0.020013
+ortalis_asap7,hold_slack_ns,0.002278
 ortalis_asap7,max_delays_ns,13.3888
 ortalis_asap7,period_ns,0.8888
-ortalis_asap7,power_mw,17.0441
-ortalis_asap7,setup_slack_ns,0.013138
-ortalis_asap7,synth_cells,40608
-ortalis_asap7,timed_endpoints,22752
-ortalis_asap7,wire_length_um,222464
+ortalis_asap7,power_mw,17.5477
+ortalis_asap7,setup_slack_ns,0.034448
+ortalis_asap7,synth_cells,40028
+ortalis_asap7,timed_endpoints,22368
+ortalis_asap7,wire_length_um,229747
 ortalis_ihp,bench_latency_cycles,12
 ortalis_ihp,bench_samples_per_cycle,1
 ortalis_ihp,cell_area_um2,878641

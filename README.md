@@ -97,28 +97,23 @@ the release 1.1 flow's ASAP7 placement). The changes:
   of 1 (design review R9).
 * `scripts/size_core.tcl` counts one tie cell for every eight IHP tie loads.
 
-Release 1.2 is not yet signed off. Run R10 (`RECORD=1 make signoff` in a
-clean clone of commit 5935437, build folder empty) gave ASAP7 +13.0 ps at
-placement with ideal clocks (release 1.1 flow: -32.6 ps) and +40.0 ps
-after the global-route repair, with no net too deep at placement or global
-route. Its detailed route took 13,725 s on 8 threads (twelve passes, 19,887
-violations after the first, none after the last), and its one ECO round
-read +5.2 ps of setup and +17.9 ps of hold on its own extraction before
-repair; that round was still routing its 188 changed nets, and sign-off had
-not run, when this state was written. The IHP level of that run reached its
-final database, but the ECO round's own extraction read setup -0.049 ns on
-one endpoint (`segment_held[0]`) that sizing could not mend, and the final
-database failed the depth rule on `scan_en` (9 levels, 7 allowed).
-Commits 40fb73d to b0d86c5 mend both on IHP. An IHP build of b0d86c5 from
-an empty folder read +0.047 ns after the global-route repair (-0.178 ns
-before the change) with no net too deep, and its ECO round read +0.03 ns
-on its own extraction before repair (two endpoints under its 0.05 ns
-margin). `LEVELS=ihp RECORD=1 make signoff` on that build gave SIGNOFF PASS
-for `ortalis_ihp` (28 checks, every own check passed with the depth check
-on the final database): setup +0.096 ns, hold +0.098 ns, cell area 878,641
-um2, power 80.18 mW, recorded in `runs/signoff.csv` (run record R10). The
-figures of the tables below stay those of release 1.1 until both levels of
-release 1.2 are signed off.
+Both levels of release 1.2's flow are signed off, and its release run is
+still to come. Run R10 (`RECORD=1 make signoff` in a clean clone of commit
+5935437, build folder empty) gave ASAP7 +13.0 ps at placement with ideal
+clocks (release 1.1 flow: -32.6 ps) and +40.0 ps after the global-route
+repair, a detailed route of 13,725 s on 8 threads, and one ECO round.
+`LEVELS=asap7 RECORD=1 make signoff` on that build gave SIGNOFF PASS for
+`ortalis_asap7` (27 checks, every own check passed with the depth check on
+the final database): setup +34.4 ps, hold +2.3 ps, cell area 6,121 um2,
+power 17.55 mW, the whole ASAP7 build 5 h 36 min. Its IHP level missed
+(the ECO round's extraction read -0.049 ns on `segment_held[0]`, and
+`scan_en` failed the depth rule), which commits 40fb73d to b0d86c5 mend. An
+IHP build of b0d86c5 from an empty folder, under `LEVELS=ihp RECORD=1 make
+signoff`, gave SIGNOFF PASS for `ortalis_ihp` (28 checks, every own check
+passed): setup +0.096 ns, hold +0.098 ns, cell area 878,641 um2, power
+80.18 mW. The ASAP7 stage inputs of 5935437 equal those of b0d86c5, and
+`runs/signoff.csv` holds both records (run record R10). The tables below
+stay those of release 1.1 until release 1.2 has its release run.
 
 ## Targets and results of release 1.1
 
@@ -196,11 +191,12 @@ among the run records of this repository.
 
 Open:
 
-* Release 1.2: sign-off of both levels (`make signoff` with `RECORD=1`),
-  then `RELEASE=1 make signoff` from a clean clone whose build folder starts
-  empty, and the datasheet, views and pictures of release 1.2. The ASAP7
-  target of +27 ps of setup at sign-off and the build time (under release
-  1.1's) are not yet measured.
+* Release 1.2: `RELEASE=1 make signoff` from a clean clone whose build
+  folder starts empty, naming release 1.2 in this file and in section 9 of
+  the specification, and the datasheet, views and pictures of release 1.2.
+* ASAP7 hold at sign-off is +2.3 ps (release 1.1: +20.0 ps), on a path of
+  the kind that the first ECO round times on old parasitics (run record
+  R10); a second round (`ECO2_asap7=1`) repaired such a path in run R7.
 * The ASAP7 detailed route takes about 3 to 4 hours on 8 threads, most of
   it in tail passes over a few dozen violations (run records R7 and R10).
 * The clock paths of the write-back share no trunk (reconvergence pessimism
