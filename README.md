@@ -49,14 +49,15 @@ from its final databases (the committed pin-order files are unchanged).
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
 
-The picture shows the ASAP7 block of release 1.1 (run R8), west at the left, M2
-to M7 with the M8 and M9 straps. `doc/images/ortalis_asap7_placed.png`
-shows its placement with a legend of the units (the level and segment
-tables as arrays at the west edge, the predictor's tap bands in the middle,
-the output strip at the east edge) and `doc/images/ortalis_asap7_congestion.png`
-its global-route usage per layer. `doc/images/ortalis_ihp_placed.png`,
-`ortalis_ihp_congestion.png` and `ortalis_ihp_routed.png` show the IHP
-block of run R7 in the same way.
+The picture shows the ASAP7 block of release 1.2's flow (run R10, commit
+5935437), west at the left, M2 to M7 with the M8 and M9 straps.
+`doc/images/ortalis_asap7_placed.png` shows its placement with a legend of
+the units (the level and segment tables as arrays at the west edge, the
+predictor's tap bands in the middle, the output strip at the east edge) and
+`doc/images/ortalis_asap7_congestion.png` its global-route usage per layer.
+`doc/images/ortalis_ihp_placed.png`, `ortalis_ihp_congestion.png` and
+`ortalis_ihp_routed.png` show the IHP block of the build of b0d86c5 in the
+same way. All six come from `make pictures` on those builds.
 
 ## Release 1.2
 
