@@ -194,7 +194,8 @@ Open:
 
 * Release 1.2: `RELEASE=1 make signoff` from a clean clone whose build
   folder starts empty, naming release 1.2 in this file and in section 9 of
-  the specification, and the datasheet, views and pictures of release 1.2.
+  the specification, and the datasheet and views of release 1.2
+  (`doc/integration.rst` still gives release 1.1's figures).
 * ASAP7 hold at sign-off is +2.3 ps (release 1.1: +20.0 ps), on a path of
   the kind that the first ECO round times on old parasitics (run record
   R10); a second round (`ECO2_asap7=1`) repaired such a path in run R7.
