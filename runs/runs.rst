@@ -18,7 +18,7 @@ the flow's worst hold slack after the clock tree. Rows at sign-off give
 ``signoff run``'s own figures on the final database (extracted parasitics,
 every corner; cell area of all cells but fill; rows at release are those of
 the release runs under the release bars: release 1.0, commit ``82d9c6d``,
-and release 1.1, commit ``a476876``), and DRC
+release 1.1, commit ``a476876``, and release 1.2, commit ``257c680``), and DRC
 says whether its ``drc`` item found violations. Trials T11 to T13 ran
 working copies of the flow scripts that commit c9ea780 then took, on the
 RTL and floorplan of commit 165fb73, and T11's slack is that of the
@@ -86,6 +86,8 @@ R10 ihp   5935437 8    grt       -0.18 ns -1.2 ns   +0.10 ns 0        n/a 885,21
 R10 ihp   b0d86c5 8    grt       +0.05 ns 0         +0.10 ns 0        n/a 878,197 um2
 R10 asap7 5935437 8    sign-off  +34.4 ps 0         +2.3 ps  0        no  6,121 um2
 R10 ihp   b0d86c5 8    sign-off  +0.10 ns 0         +0.10 ns 0        no  878,641 um2
+R11 asap7 257c680 8    release   +34.4 ps 0         +2.3 ps  0        no  6,121 um2
+R11 ihp   257c680 8    release   +0.10 ns 0         +0.10 ns 0        no  878,641 um2
 === ===== ======= ==== ========= ======== ========= ======== ======== === ===========
 
 The cell areas are those of the synthesized netlist with scan flops. The
@@ -124,4 +126,7 @@ Record                       Subject
                              the release 1.1 flow
 ``r10_release.rst``          release 1.2 build from an empty folder, IHP
                              held registers and trees after the spread
+``r11_release.rst``          release run of release 1.2 from an empty
+                             build folder, stage times, the thin ASAP7
+                             hold
 ============================ ================================================
