@@ -30,19 +30,20 @@ names the run that produced it (``runs/runs.rst``).
 =============== ============ ====================================================
 Level           Kit          Status
 =============== ============ ====================================================
-ortalis_asap7   ASAP7        SIGNOFF PASS, release 1.1 (commit a476876), runs R7
-                             and R8
-ortalis_ihp     IHP SG13G2   SIGNOFF PASS, release 1.1 (commit a476876), runs R7
-                             and R8
+ortalis_asap7   ASAP7        SIGNOFF PASS, release 1.2 (commit 257c680), run R11
+ortalis_ihp     IHP SG13G2   SIGNOFF PASS, release 1.2 (commit 257c680), run R11
 =============== ============ ====================================================
 
-This datasheet describes the databases of release 1.1: the IHP database
-of run R7, and the ASAP7 database of run R7 (with its second ECO round) with
-the reset-tree ECO round of run R8 (``runs/r8_release.rst``). The release run of commit a476876 passed both
-levels under the release bars. In release 1.0 (commit 82d9c6d) the IHP
-macro missed setup at the slow corner by 0.94 ns; release 1.1 revises the
-RTL and both flows for that item (run records R6 to R8), with the same
-ports, outline and latency.
+This datasheet describes the databases of release 1.2, which its release
+run R11 (``runs/r11_release.rst``) built from an empty build folder in a
+clean clone of commit 257c680 and passed on both levels under the release
+bars. Release 1.2 has the ports, outline and latency of release 1.1
+(commit a476876). Its flow builds the nets of many loads as balanced trees
+at placement and its RTL holds only the information bits of each read
+value (run records R9 and R10), so the clock trees, the models and the
+power differ from release 1.1. In release 1.0 (commit 82d9c6d) the IHP
+macro missed setup at the slow corner by 0.94 ns; release 1.1 revised the
+RTL and both flows for that item (run records R6 to R8).
 
 2 Outline and orientation
 =========================
@@ -54,8 +55,8 @@ are given below.
 ======= ======================== ============= ================================
 Kit     Die (width x height)     Die area      Source
 ======= ======================== ============= ================================
-ASAP7   123.758 x 77.349 um      9,572.6 um2   final database, run R8
-IHP     1,413.835 x 883.645 um   1.2493 mm2    final database, run R7
+ASAP7   123.758 x 77.349 um      9,572.6 um2   final database, run R11
+IHP     1,413.835 x 883.645 um   1.2493 mm2    final database, run R11
 ======= ======================== ============= ================================
 
 The ADC backend must face the west edge and the channelizer the east edge.
@@ -129,8 +130,8 @@ The pin-order files of both kits are committed in ``views/asap7/`` and
 has just built (``[[rebuilt]]`` in ``signoff/NAME.toml``), so a pin that
 moves fails the ``rebuilt`` check until the committed files are copied from
 ``build/KIT/views/`` again. The files were written from the final databases
-of runs R4 (ASAP7) and R5 (IHP), and the release run of release 1.1
-rebuilt them unchanged. LEF, Liberty, netlist, SPEF and GDS are not
+of runs R4 (ASAP7) and R5 (IHP), and the release runs of releases 1.1
+and 1.2 rebuilt them unchanged. LEF, Liberty, netlist, SPEF and GDS are not
 committed.
 
 3.1 Corners
@@ -207,7 +208,8 @@ The check fails on any of the following:
 * an entry of ``check_setup`` other than the reset inputs, which have only a
   maximum delay in the block's SDC too, or a negative slack.
 
-The results on the views of the release run of release 1.1 (run R8) are given below.
+The results on the views of the release run of release 1.2 (run R11) are
+given below.
 
 ========================== ======================== ==========================
 Figure                     ASAP7                    IHP
@@ -218,19 +220,19 @@ Block pins on tracks       376                      94
 Signal nets, parent pins   370                      94
 Global route               overflow 0, 14,049 um    overflow 0, 3,801 um
 Block pins reached         376                      94
-Setup, slow                +150.9 ps (adc_ref_sel)  +1.417 ns (adc_coarse)
-Hold, slow                 +66.4 ps (scan_out)      +0.237 ns (cal_data,
-                                                    scan_out)
-Setup, fast                +285.2 ps (cal_data)     +2.195 ns (cal_data)
-Hold, fast                 +29.8 ps (scan_out)      +0.069 ns (cal_data,
-                                                    scan_out)
-Run time                   13 s                     below 1 s
+Setup, slow                +115.4 ps (adc_ref_sel)  +1.249 ns (adc_fine)
+Hold, slow                 +44.0 ps (scan_out)      +0.19 ns (scan_out)
+Setup, fast                +279.9 ps (cal_fill)     +2.134 ns (cal_data)
+Hold, fast                 +15.7 ps (scan_out)      +0.04 ns (scan_out)
+Run time                   18 s                     1 s
 ========================== ======================== ==========================
 
-The smallest slacks are the holds at the fast corner: ``scan_out[6]`` on
-ASAP7 (+29.8 ps) and ``cal_data[1]``, ``cal_data[8]``, ``scan_out[0]`` and
-``scan_out[1]`` on IHP (+0.07 ns in the report's two decimals). The scan
-ports are not among the interfaces of section 6.3.
+The smallest slacks are the holds at the fast corner, both on scan
+outputs: ``scan_out[6]`` on ASAP7 (+15.7 ps) and ``scan_out[3]`` on IHP
+(+0.04 ns in the report's two decimals). The scan ports are not among the
+interfaces of section 6.3. The smallest hold of a functional output is
++27.4 ps on ASAP7 (``adc_fine[3]``) and +0.08 ns on IHP
+(``cal_data[11]``).
 
 ``make parent-check-fails`` runs the check on three broken inputs, and fails
 unless the check fails on each: an abstract without the pin ``cal_valid``, an
@@ -257,7 +259,7 @@ database, so they follow the placed pins.
 The edges of the final databases are given below.
 
 ====== ===== ============ ============ =============================================
-Edge   Pins  ASAP7, R8    IHP, R7      Order
+Edge   Pins  ASAP7, R11   IHP, R11     Order
 ====== ===== ============ ============ =============================================
 west   20    M4           Metal3       ``adc_skip``, ``adc_ref_sel[0:5]``,
                                        ``adc_coarse[0:4]``, ``adc_fine[0:7]``
@@ -289,8 +291,8 @@ down to. They are listed below.
 ====== =========== ====================================================
 Kit    Layer       Straps of VDD and VSS in the final database
 ====== =========== ====================================================
-ASAP7  M9          vertical, 1.6 um wide, 22 of VDD and 23 of VSS (R8)
-IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each (R7)
+ASAP7  M9          vertical, 1.6 um wide, 22 of VDD and 23 of VSS (R11)
+IHP    TopMetal2   horizontal, 2.2 um wide, 23 of each (R11)
 ====== =========== ====================================================
 
 The netlist has no supply pins, so the parent connects ``VDD`` and ``VSS``
@@ -315,23 +317,28 @@ late arrival, and skew is the spread of the midpoints.
 ===== ======== ======= ========= ========= ========== ========= ===
 Kit   Clock    Corner  Earliest  Mean      Insertion  Skew      Run
 ===== ======== ======= ========= ========= ========== ========= ===
-ASAP7 core_clk slow    228 ps    244 ps    283 ps     33 ps     R8
-ASAP7 core_clk typical 166 ps    177 ps    205 ps     24 ps     R8
-ASAP7 core_clk fast    131 ps    139 ps    162 ps     19 ps     R8
-ASAP7 fab_clk  slow    87 ps     89 ps     99 ps      4 ps      R8
-ASAP7 fab_clk  typical 63 ps     64 ps     72 ps      4 ps      R8
-ASAP7 fab_clk  fast    49 ps     50 ps     57 ps      4 ps      R8
-IHP   core_clk slow    1.719 ns  1.803 ns  2.016 ns   0.202 ns  R7
-IHP   core_clk typical 1.080 ns  1.132 ns  1.259 ns   0.120 ns  R7
-IHP   core_clk fast    0.714 ns  0.750 ns  0.838 ns   0.084 ns  R7
-IHP   fab_clk  slow    0.588 ns  0.604 ns  0.653 ns   0.035 ns  R7
-IHP   fab_clk  typical 0.363 ns  0.379 ns  0.419 ns   0.036 ns  R7
-IHP   fab_clk  fast    0.233 ns  0.249 ns  0.283 ns   0.037 ns  R7
+ASAP7 core_clk slow    275 ps    294 ps    336 ps     39 ps     R11
+ASAP7 core_clk typical 199 ps    213 ps    244 ps     29 ps     R11
+ASAP7 core_clk fast    156 ps    167 ps    192 ps     24 ps     R11
+ASAP7 fab_clk  slow    83 ps     85 ps     94 ps      3 ps      R11
+ASAP7 fab_clk  typical 60 ps     61 ps     68 ps      3 ps      R11
+ASAP7 fab_clk  fast    47 ps     48 ps     54 ps      3 ps      R11
+IHP   core_clk slow    1.827 ns  1.890 ns  2.107 ns   0.180 ns  R11
+IHP   core_clk typical 1.131 ns  1.183 ns  1.317 ns   0.123 ns  R11
+IHP   core_clk fast    0.738 ns  0.780 ns  0.866 ns   0.087 ns  R11
+IHP   fab_clk  slow    0.604 ns  0.615 ns  0.652 ns   0.016 ns  R11
+IHP   fab_clk  typical 0.374 ns  0.384 ns  0.409 ns   0.016 ns  R11
+IHP   fab_clk  fast    0.240 ns  0.249 ns  0.269 ns   0.016 ns  R11
 ===== ======== ======= ========= ========= ========== ========= ===
 
 The specification's targets are a skew of 44 ps and 125 ps (ASAP7) or
 0.273 ns and 1.0 ns (IHP) and an insertion of 355 ps (ASAP7) or 2.185 ns
-(IHP), all met.
+(IHP), all met. Against release 1.1 the ASAP7 core clock's slow-corner
+insertion rose from 283 to 336 ps and its skew from 33 to 39 ps. The tree
+builder balanced the register tree against the gated trees with 10 delay
+buffers at its root, against 7 in release 1.1's flow; whether they account
+for the rise, and why the gated trees came out later, has not been
+analysed.
 
 The timing models give each clock pin's shortest and longest path to a
 register (``min_clock_tree_path`` and ``max_clock_tree_path``, section 6.3).
@@ -408,9 +415,9 @@ against the block's own timing, per kit, corner and interface. It was made
 by ``python3 scripts/port_timing.py asap7 build/asap7/views
 build/signoff/ortalis_asap7/timing/func ihp build/ihp/views
 build/signoff/ortalis_ihp/timing/func`` on the views and the sign-off
-timing of the release run of release 1.1 (commit ``a476876``, run record R8),
-whose databases are those of runs R8 (ASAP7) and R7 (IHP). ``make views`` prints the same table
-without the two sign-off columns.
+timing of the release run of release 1.2 (commit ``257c680``, run record
+R11). ``make views`` prints the same table without the two sign-off
+columns.
 
 ``Delay`` is the SDC's maximum port delay. For inputs the next two columns
 are the worst setup and hold of the interface's pins. For outputs they are
@@ -436,49 +443,52 @@ extracted parasitics. ASAP7 times are in ps and IHP times in ns.
 ===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
 Kit   Corner Ports                         Dir Delay  Setup, CQ max Hold, CQ min Insertion      Setup margin Hold margin Sign-off setup Sign-off hold
 ===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
-asap7 slow   adc_coarse, adc_fine          in  355.0  -15.9         84.4         183.7 to 231.2 +291.4       +91.3       +278.5         +76.4
-asap7 slow   adc_skip, adc_ref_sel         out 400.0  450.8         401.3        183.7 to 231.2 +194.7       +162.1      +207.2         +170.4
-asap7 slow   cal_data, cal_fill, cal_valid out 445.0  389.0         335.2        183.7 to 231.2 +211.6       +96.0       +221.6         +111.0
-asap7 slow   cfg_in_*, cfg_out_ready       in  1250.0 227.8         -24.0        62.6 to 72.0   +923.2       +78.7       +901.6         +64.6
-asap7 slow   cfg_out_*, cfg_in_ready       out 1250.0 239.2         199.2        62.6 to 72.0   +1046.5      +119.2      +1044.4        +109.6
-asap7 typ    adc_coarse, adc_fine          in  355.0  -27.2         71.7         138.3 to 172.1 +361.8       +58.6       +351.7         +46.3
-asap7 typ    adc_skip, adc_ref_sel         out 400.0  317.0         289.6        138.3 to 172.1 +283.1       +109.4      +293.7         +117.9
-asap7 typ    cal_data, cal_fill, cal_valid out 445.0  279.3         244.0        138.3 to 172.1 +275.9       +63.9       +284.6         +77.3
-asap7 typ    cfg_in_*, cfg_out_ready       in  1250.0 157.1         -6.5         47.3 to 54.5   +1011.4      +45.8       +996.8         +36.6
-asap7 typ    cfg_out_*, cfg_in_ready       out 1250.0 168.8         141.8        47.3 to 54.5   +1101.5      +79.3       +1100.2        +73.6
-asap7 fast   adc_coarse, adc_fine          in  355.0  -31.8         66.1         112.9 to 139.0 +399.6       +38.8       +393.9         +30.1
-asap7 fast   adc_skip, adc_ref_sel         out 400.0  243.1         223.0        112.9 to 139.0 +331.7       +76.0       +338.3         +82.8
-asap7 fast   cal_data, cal_fill, cal_valid out 445.0  216.6         191.1        112.9 to 139.0 +313.1       +44.1       +318.5         +54.7
-asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 119.4         3.0          38.6 to 44.9   +1058.6      +27.6       +1047.8        +21.0
-asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 129.8         108.1        38.6 to 44.9   +1131.8      +55.1       +1131.3        +51.9
-ihp   slow   adc_coarse, adc_fine          in  2.200  0.170         0.674        1.240 to 1.424 +1.506       +0.515      +1.344         +0.414
-ihp   slow   adc_skip, adc_ref_sel         out 2.450  2.146         1.895        1.240 to 1.424 +1.943       +0.421      +1.512         +0.763
-ihp   slow   cal_data, cal_fill, cal_valid out 2.700  1.993         1.781        1.240 to 1.424 +1.845       +0.307      +1.760         +0.428
-ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.470         -0.002       0.386 to 0.420 +7.945       +0.337      +7.774         +0.291
-ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 1.037         0.877        0.386 to 0.420 +9.184       +0.407      +9.112         +0.460
-ihp   typ    adc_coarse, adc_fine          in  2.200  0.058         0.464        0.819 to 0.939 +2.103       +0.304      +2.031         +0.228
-ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.391         1.222        0.819 to 0.939 +2.277       +0.233      +2.048         +0.434
-ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.294         1.160        0.819 to 0.939 +2.124       +0.171      +2.095         +0.244
-ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 0.905         0.008        0.248 to 0.284 +8.646       +0.189      +8.581         +0.162
-ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.675         0.559        0.248 to 0.284 +9.407       +0.225      +9.383         +0.262
-ihp   fast   adc_coarse, adc_fine          in  2.200  -0.006        0.355        0.578 to 0.664 +2.441       +0.172      +2.414         +0.117
-ihp   fast   adc_skip, adc_ref_sel         out 2.450  0.964         0.852        0.578 to 0.664 +2.463       +0.138      +2.345         +0.258
-ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.902         0.816        0.578 to 0.664 +2.274       +0.102      +2.277         +0.149
-ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.591         0.020        0.170 to 0.208 +9.036       +0.100      +9.023         +0.085
-ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.469         0.380        0.170 to 0.208 +9.536       +0.122      +9.528         +0.151
+asap7 slow   adc_coarse, adc_fine          in  355.0  -79.4         153.8        227.3 to 277.3 +309.0       +65.5       +290.6         +46.4
+asap7 slow   adc_skip, adc_ref_sel         out 400.0  526.0         468.2        227.3 to 277.3 +163.2       +183.0      +176.8         +187.0
+asap7 slow   cal_data, cal_fill, cal_valid out 445.0  441.9         371.7        227.3 to 277.3 +202.3       +86.5       +213.0         +99.8
+asap7 slow   cfg_in_*, cfg_out_ready       in  1250.0 241.4         -29.0        61.8 to 69.9   +911.7       +82.9       +889.2         +69.1
+asap7 slow   cfg_out_*, cfg_in_ready       out 1250.0 237.1         182.6        61.8 to 69.9   +1047.8      +104.7      +1045.3        +95.2
+asap7 typ    adc_coarse, adc_fine          in  355.0  -71.2         121.3        170.2 to 205.8 +372.2       +40.9       +360.1         +27.9
+asap7 typ    adc_skip, adc_ref_sel         out 400.0  369.8         337.8        170.2 to 205.8 +262.2       +123.9      +272.0         +128.1
+asap7 typ    cal_data, cal_fill, cal_valid out 445.0  315.2         270.6        170.2 to 205.8 +271.8       +56.8       +279.5         +67.4
+asap7 typ    cfg_in_*, cfg_out_ready       in  1250.0 165.7         -12.9        46.3 to 52.7   +1004.6      +51.2       +989.3         +42.2
+asap7 typ    cfg_out_*, cfg_in_ready       out 1250.0 168.4         130.6        46.3 to 52.7   +1101.0      +69.9       +1099.4        +64.1
+asap7 fast   adc_coarse, adc_fine          in  355.0  -66.9         106.4        137.3 to 165.8 +407.8       +22.9       +399.1         +13.5
+asap7 fast   adc_skip, adc_ref_sel         out 400.0  283.1         261.3        137.3 to 165.8 +316.1       +87.4       +324.5         +92.0
+asap7 fast   cal_data, cal_fill, cal_valid out 445.0  244.3         212.3        137.3 to 165.8 +309.8       +38.5       +317.0         +47.8
+asap7 fast   cfg_in_*, cfg_out_ready       in  1250.0 126.4         -1.8         37.5 to 43.2   +1053.5      +31.3       +1042.2        +25.1
+asap7 fast   cfg_out_*, cfg_in_ready       out 1250.0 130.7         99.7         37.5 to 43.2   +1129.9      +48.5       +1129.0        +45.0
+ihp   slow   adc_coarse, adc_fine          in  2.200  0.222         0.641        1.247 to 1.431 +1.446       +0.556      +1.273         +0.436
+ihp   slow   adc_skip, adc_ref_sel         out 2.450  2.289         1.930        1.247 to 1.431 +1.807       +0.449      +1.748         +0.696
+ihp   slow   cal_data, cal_fill, cal_valid out 2.700  2.146         1.833        1.247 to 1.431 +1.700       +0.352      +1.634         +0.490
+ihp   slow   cfg_in_*, cfg_out_ready       in  10.000 1.434         -0.038       0.391 to 0.407 +7.994       +0.379      +7.808         +0.328
+ihp   slow   cfg_out_*, cfg_in_ready       out 10.000 0.992         0.894        0.391 to 0.407 +9.234       +0.437      +9.186         +0.448
+ihp   typ    adc_coarse, adc_fine          in  2.200  0.085         0.445        0.815 to 0.949 +2.066       +0.320      +1.993         +0.241
+ihp   typ    adc_skip, adc_ref_sel         out 2.450  1.490         1.265        0.815 to 0.949 +2.174       +0.266      +2.168         +0.411
+ihp   typ    cal_data, cal_fill, cal_valid out 2.700  1.396         1.195        0.815 to 0.949 +2.018       +0.197      +2.020         +0.277
+ihp   typ    cfg_in_*, cfg_out_ready       in  10.000 0.893         -0.016       0.252 to 0.268 +8.674       +0.218      +8.595         +0.183
+ihp   typ    cfg_out_*, cfg_in_ready       out 10.000 0.633         0.572        0.252 to 0.268 +9.454       +0.254      +9.436         +0.260
+ihp   fast   adc_coarse, adc_fine          in  2.200  0.009         0.343        0.575 to 0.672 +2.418       +0.182      +2.391         +0.128
+ihp   fast   adc_skip, adc_ref_sel         out 2.450  1.039         0.891        0.575 to 0.672 +2.385       +0.168      +2.400         +0.256
+ihp   fast   cal_data, cal_fill, cal_valid out 2.700  0.976         0.838        0.575 to 0.672 +2.197       +0.116      +2.229         +0.163
+ihp   fast   cfg_in_*, cfg_out_ready       in  10.000 0.570         0.003        0.174 to 0.190 +9.075       +0.121      +9.046         +0.098
+ihp   fast   cfg_out_*, cfg_in_ready       out 10.000 0.429         0.386        0.174 to 0.190 +9.580       +0.146      +9.577         +0.150
 ===== ====== ============================= === ====== ============= ============ ============== ============ =========== ============== =============
 
 Every margin is positive, so a parent that meets the SDC's budgets meets the
 models too. The margins leave out the 5% derates that the parent will apply
-to the models' arcs. Sign-off's slacks agree with the margins within 22 ps
-(ASAP7) and 0.43 ns (IHP). Sign-off reads the input hold slack up to 15 ps
-(ASAP7) or 0.10 ns (IHP) below the model's margin. The models carry no
+to the models' arcs. Sign-off's slacks agree with the margins within 23 ps
+(ASAP7) and 0.25 ns (IHP). Sign-off reads the input hold slack up to 19 ps
+(ASAP7) or 0.12 ns (IHP) below the model's margin. The models carry no
 derates, so the parent's hold analysis of these inputs must apply its own.
 The IHP output hold margins lie below sign-off's slacks, since each margin
-takes the latest end of the insertion range. The smallest margins are hold margins at the fast
-corner: of the configuration inputs, 27.6 ps (ASAP7) and 0.100 ns (IHP),
-and of the channelizer outputs, 44.1 ps and 0.102 ns, where the reference
-register is taken at the latest end of the tree.
+takes the latest end of the insertion range. The smallest margins are hold
+margins at the fast corner: of the ADC inputs, 22.9 ps (ASAP7), where
+sign-off reads +13.5 ps, and of the channelizer outputs, 38.5 ps (ASAP7)
+and 0.116 ns (IHP). Against release 1.1 the ASAP7 model's clock tree
+paths grew (at the slow corner the longest from 231 to 277 ps), and the ADC
+inputs' hold arcs more than the shortest path, so their hold margin at the
+fast corner fell from 38.8 to 22.9 ps.
 
 7 Resets
 ========
@@ -587,13 +597,13 @@ parasitics at the typical corner in mode ``func``, at the periods of that
 mode.
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The figures are given below. The ASAP7 SoC carries four instances,
-68.2 mW in all.
+70.2 mW in all.
 
 ====== ========= ============ ============ =========== ========= ======= ===
 Kit    Total     Internal     Switching    Leakage     Clock     Supply  Run
 ====== ========= ============ ============ =========== ========= ======= ===
-ASAP7  17.04 mW  10.58 mW     6.42 mW      0.050 mW    3.13 mW   24.3 mA R8
-IHP    81.80 mW  54.62 mW     27.17 mW     0.013 mW    28.63 mW  68.2 mA R7
+ASAP7  17.55 mW  10.99 mW     6.52 mW      0.040 mW    3.43 mW   25.1 mA R11
+IHP    80.18 mW  53.43 mW     26.73 mW     0.013 mW    27.89 mW  66.8 mA R11
 ====== ========= ============ ============ =========== ========= ======= ===
 
 The supply current is the total power at the typical supply (0.70 V or
@@ -613,10 +623,10 @@ below.
 ====== ===== ========== ================= ========================= ===
 Kit    Rail  Limit      Block's own drop  Left for the chip's grid  Run
 ====== ===== ========== ================= ========================= ===
-ASAP7  VDD   2%, 14 mV  0.45%, 3.16 mV    1.55%, 10.8 mV            R8
-ASAP7  VSS   2%, 14 mV  0.26%, 1.81 mV    1.74%, 12.2 mV            R8
-IHP    VDD   3%, 36 mV  0.14%, 1.72 mV    2.86%, 34.3 mV            R7
-IHP    VSS   3%, 36 mV  0.12%, 1.48 mV    2.88%, 34.5 mV            R7
+ASAP7  VDD   2%, 14 mV  0.39%, 2.72 mV    1.61%, 11.3 mV            R11
+ASAP7  VSS   2%, 14 mV  0.25%, 1.78 mV    1.75%, 12.2 mV            R11
+IHP    VDD   3%, 36 mV  0.17%, 1.99 mV    2.83%, 34.0 mV            R11
+IHP    VSS   3%, 36 mV  0.14%, 1.71 mV    2.86%, 34.3 mV            R11
 ====== ===== ========== ================= ========================= ===
 
 The percentages are of the typical supply. The chip's figure must hold with
@@ -631,3 +641,9 @@ The following is open or has not been run:
 * detailed routing to the macro's pins and flat timing with the netlist and
   SPEF in a parent (the parent check of section 3.3 stops at global route
   and the models).
+* the ASAP7 block's internal hold margin is thin: sign-off reads +2.3 ps at
+  the fast corner (``u_estimate/g_entry[27].entry_select`` to
+  ``g_entry[28].level_entry[2]``), against +20.0 ps in release 1.1. The
+  timing models hide internal paths, so only a flat analysis of the parent
+  with the netlist and SPEF would show how the parent's own derates and
+  clock source move it; that analysis has not been run.

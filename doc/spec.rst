@@ -437,6 +437,32 @@ IHP       core_clk 0.273 ns     2.185 ns
 IHP       fab_clk  1.0 ns       2.185 ns
 ========= ======== ============ =============
 
+8.3 Nets of many loads
+----------------------
+
+A net of many loads is built as a balanced tree at placement, not as the
+buffers in series that design repair leaves where it follows the net's
+Steiner tree. The tree has groups of at most L loads at its leaves (32 on
+ASAP7; 8 on IHP, the Liberty fanout limit), at most B = 8 buffers under
+each buffer above them, and its top buffer at the driver. It reaches N
+loads in ceil(log_B(N / L)) + 1 levels. A wire needs a repeater every S
+(172 um on ASAP7, 1,387 um on IHP: the longest wire that ``repair_design``
+leaves unbuffered, from ``rsz::find_max_wire_length`` on the placed
+database), so the driver's farthest load, at a Manhattan distance D, adds
+floor(D / S) levels, and one more level is allowed for a hold or port
+buffer at either end::
+
+    allowed depth = ceil(log_B(N / L)) + 1 + floor(D / S) + 1
+
+Every net of more than 32 loads, except the clock nets, whose trees the
+clock tree builder makes, meets this rule in the final database of each
+level. The depth of a net is its longest string of buffers from the driver
+to a load that is not a buffer. For example, ``scan_en`` on ASAP7 reaches
+5,646 loads within 174.5 um, so it is allowed ceil(log_8(176.4)) + 1 + 1 +
+1 = 6 levels. ``make check-depth`` (``scripts/buffer_depth.tcl``, part of
+``make check``) lists each such net with its depth and allowed depth and
+fails where a net is too deep.
+
 9 Sign-off
 ==========
 
@@ -452,8 +478,10 @@ that commit. Until release, an RTL change is allowed when a report, a
 review finding or a failing test gives its reason; it reruns the bench,
 coverage and mutants, and moves the freeze commit named here.
 
-A release is named by its commit: release 1.0 is commit ``82d9c6d``, and
-release 1.1, whose RTL is that of commit ``ee42a00``, is commit ``a476876``.
+A release is named by its commit: release 1.0 is commit ``82d9c6d``,
+release 1.1, whose RTL is that of commit ``ee42a00``, is commit
+``a476876``, and release 1.2, whose RTL is that of commit ``91db85c``, is
+commit ``257c680``.
 After a release, a change to the design is one of two cases:
 
 - A revision for an item that a release left open (a level not signed

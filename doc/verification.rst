@@ -221,6 +221,17 @@ one without symmetry and overlapping instances (``make
 parent-check-fails``). ``flow/ihp/floorplan_ties.tcl`` stops when a tie net
 reaches a port or a setting is missing; that stop was not provoked.
 
+Release 1.2 adds the buffer-depth check ``scripts/buffer_depth.tcl``
+(``make check-depth``, part of ``make check``; its rule is section 8.3 of
+the block specification). It failed on the placed databases of the release
+1.1 flow, built from an empty folder at commit 165fb73: on ASAP7 46 of 200
+nets of more than 32 loads were too deep (``scan_en`` 18 levels,
+``access_write[0]`` 11), on IHP 111 of 231 (run record R9). Its stops on a
+missing setting, a missing block or an unknown kit were not provoked. The
+fanout tree builder (``scripts/fanout_tree.tcl``) and the IHP placement of
+the held read registers (``flow/ihp/place_held.tcl``) are flow steps, not
+checks; the depth check and sign-off judge what they build.
+
 The fill error is measured by ``make -f tb/Makefile fill-error`` (about a
 minute). Band-limited Gaussian noise at 1,200 LSB rms is converted and
 corrected by the model. The predictor starts from the least-squares solution
@@ -375,7 +386,7 @@ its header.
 ===================
 
 The read review bench ``read_review_tb`` in ``tests/read_review_tb.sv``
-checks the configuration reads of release 1.1 against the design's own
+checks the configuration reads of releases 1.1 and 1.2 against the design's own
 tables, which it reads through hierarchical references to the segment
 table, the coefficients and the level table. It uses no other internal
 signal except the access unit's ports (request, acknowledge and write

@@ -9,55 +9,43 @@ of 12 cycles. One SystemVerilog RTL is hardened flat twice: level
 `ortalis_asap7` on ASAP7 at 1.125 GHz and level `ortalis_ihp` on IHP SG13G2
 at 183 MHz.
 
-**Status: release 1.1 (commit a476876) is the signed-off release:
+**Status: release 1.2 (commit 257c680) is the signed-off release:
 `ortalis_asap7` and `ortalis_ihp` gave SIGNOFF PASS under the release bars
-in its release run (run R8, record `runs/r8_release.rst`). Release 1.2,
-which builds the nets of many loads as balanced trees at placement, is not
-yet signed off (see "Release 1.2" below).** Release 1.0 (commit 82d9c6d)
-had `ortalis_asap7` signed off and `ortalis_ihp` open on setup (-0.94 ns on
-1,379 endpoints at the slow corner).
-
-Release 1.1 revises the RTL for that open item (section 9 of the
-specification): a register stage on the configuration read (commit ee42a00,
-reviewed in `doc/design_review.rst` section 5, with an extra bench for its
-finding R2). The IHP flow keeps prefix adders in synthesis, holds design
-repair to a fifth of the Liberty slew and capacitance limits, shares tie
-cells, sizes for setup in its ECO, places every pin at its committed
-pin-order file and spreads its placement within the fences (run record R6).
-The ASAP7 flow of release 1.1 adds two ECO rounds on the routed database
-(run records R7 and R8): `eco2` repairs hold and sizes for setup on
-parasitics extracted from the first round's result, and `eco3` replaces
-the reset net's repair buffers in series (5 and 9 deep, 0.60 ns) by a
-balanced tree. Release 1.1 stays buildable from its commit.
+in its release run (run R11, record `runs/r11_release.rst`), which built
+both levels from an empty build folder in a clean clone.** Release 1.1
+(commit a476876) and release 1.0 (commit 82d9c6d) stay buildable from
+their commits; release 1.0 had `ortalis_ihp` open on setup (-0.94 ns on
+1,379 endpoints at the slow corner), which release 1.1 closed.
 
 | Level | Setup, slow | Hold, fast | Cell area | Power (workload, typical) | IR drop | Checks |
 |---|---|---|---|---|---|---|
-| `ortalis_asap7` at 1.125 GHz | +13.1 ps | +20.0 ps | 6,063 um2 | 17.04 mW | 0.45% | 28, record 17 of 17 |
-| `ortalis_ihp` at 183 MHz | +0.074 ns | +0.085 ns | 868,934 um2 | 81.80 mW | 0.14% | 29, record 17 of 17 |
+| `ortalis_asap7` at 1.125 GHz | +34.4 ps | +2.3 ps | 6,121 um2 | 17.55 mW | 0.39% | 29, record 17 of 17 |
+| `ortalis_ihp` at 183 MHz | +0.096 ns | +0.098 ns | 878,641 um2 | 80.18 mW | 0.17% | 30, record 17 of 17 |
 
-The release run (`RELEASE=1 make signoff`, 15 of 15 steps passed) used a
-build folder that held the builds of run R7 (built from empty in a clean
-clone of c3b3d08, whose stage inputs equal a476876's up to `eco2`) and the
-`eco3` stage of run R8; every stage reported up to date. A rebuild from an
-empty build folder of the same flow inputs (commit 43b8b88) gave an IHP
-final database whose netlist, DEF and SDC equal run R7's byte for byte (the
-SPEF and GDS differ only in date fields); the ASAP7 rebuild (about 5 h 20
-min on 8 threads) had not finished, and sign-off was not run on the rebuilt
-IHP database (run record R8, section 6). The datasheet `doc/integration.rst` gives
-the figures of release 1.1, and the views are those that `make views` writes
-from its final databases (the committed pin-order files are unchanged).
+Release 1.1 (run R8) had +13.1 ps and +20.0 ps on ASAP7 after three ECO
+rounds, and +0.074 ns and +0.085 ns on IHP. Release 1.1 revised the RTL
+for release 1.0's open item (a register stage on the configuration read,
+commit ee42a00, reviewed in `doc/design_review.rst` section 5), and its
+IHP flow keeps prefix adders in synthesis, holds design repair to a fifth
+of the Liberty slew and capacitance limits, shares tie cells, sizes for
+setup in its ECO, places every pin at its committed pin-order file and
+spreads its placement within the fences (run record R6). The datasheet
+`doc/integration.rst` gives the figures of release 1.2, and the views are
+those that `make views` writes from its final databases (the committed
+pin-order files are unchanged).
 
 ![ASAP7 routed](doc/images/ortalis_asap7_routed.png)
 
-The picture shows the ASAP7 block of release 1.2's flow (run R10, commit
-5935437), west at the left, M2 to M7 with the M8 and M9 straps.
+The picture shows the ASAP7 block of release 1.2, made from the database
+of run R10 (commit 5935437), which the release run R11 rebuilt byte for
+byte, west at the left, M2 to M7 with the M8 and M9 straps.
 `doc/images/ortalis_asap7_placed.png` shows its placement with a legend of
 the units (the level and segment tables as arrays at the west edge, the
 predictor's tap bands in the middle, the output strip at the east edge) and
 `doc/images/ortalis_asap7_congestion.png` its global-route usage per layer.
 `doc/images/ortalis_ihp_placed.png`, `ortalis_ihp_congestion.png` and
-`ortalis_ihp_routed.png` show the IHP block of the build of b0d86c5 in the
-same way. All six come from `make pictures` on those builds.
+`ortalis_ihp_routed.png` show the IHP block of the build of b0d86c5,
+which R11 also rebuilt byte for byte, in the same way. All six come from `make pictures` on those builds.
 
 ## Release 1.2
 
@@ -98,59 +86,63 @@ the release 1.1 flow's ASAP7 placement). The changes:
   of 1 (design review R9).
 * `scripts/size_core.tcl` counts one tie cell for every eight IHP tie loads.
 
-Both levels of release 1.2's flow are signed off, and its release run is
-still to come. Run R10 (`RECORD=1 make signoff` in a clean clone of commit
-5935437, build folder empty) gave ASAP7 +13.0 ps at placement with ideal
-clocks (release 1.1 flow: -32.6 ps) and +40.0 ps after the global-route
-repair, a detailed route of 13,725 s on 8 threads, and one ECO round.
-`LEVELS=asap7 RECORD=1 make signoff` on that build gave SIGNOFF PASS for
-`ortalis_asap7` (27 checks, every own check passed with the depth check on
-the final database): setup +34.4 ps, hold +2.3 ps, cell area 6,121 um2,
-power 17.55 mW, the whole ASAP7 build 5 h 36 min. Its IHP level missed
+Run R10 (`RECORD=1 make signoff` in a clean clone of commit 5935437,
+build folder empty) gave ASAP7 +13.0 ps at placement with ideal clocks
+(release 1.1 flow: -32.6 ps), +40.0 ps after the global-route repair and
+one ECO round, and SIGNOFF PASS for `ortalis_asap7`; its IHP level missed
 (the ECO round's extraction read -0.049 ns on `segment_held[0]`, and
-`scan_en` failed the depth rule), which commits 40fb73d to b0d86c5 mend. An
-IHP build of b0d86c5 from an empty folder, under `LEVELS=ihp RECORD=1 make
-signoff`, gave SIGNOFF PASS for `ortalis_ihp` (28 checks, every own check
-passed): setup +0.096 ns, hold +0.098 ns, cell area 878,641 um2, power
-80.18 mW. The ASAP7 stage inputs of 5935437 equal those of b0d86c5, and
-`runs/signoff.csv` holds both records (run record R10). The tables below
-stay those of release 1.1 until release 1.2 has its release run.
+`scan_en` failed the depth rule), which commits 40fb73d to b0d86c5 mend,
+and an IHP build of b0d86c5 from an empty folder gave SIGNOFF PASS for
+`ortalis_ihp` (run record R10, both records in `runs/signoff.csv`). The
+release run R11 (`RELEASE=1 NUM_CORES_asap7=8 NUM_CORES_ihp=6 make
+signoff` in a clean clone of 257c680 whose build folder started empty)
+rebuilt both levels, passed every own check and gave SIGNOFF PASS on both
+levels under `--release` (record 17 of 17 on each).
+The final netlists, DEFs and SDCs of both levels equal those of run R10
+(ASAP7) and of the b0d86c5 build (IHP) byte for byte. The ASAP7 build took
+21,819 s (6 h 4 min) on 8 threads beside the IHP build, against 7 h 9 min
+in the rebuild of release 1.1 and 21,793 s for the stages of runs R7 and
+R8 (run record R11).
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
 The targets are the specification's. Each figure names the run and commit it
 comes from (`runs/runs.rst`). Timing is the worst setup slack in `func` mode
 at the slow corner, and every timing, layout and power figure is `signoff
 run`'s own, on the final database with extracted parasitics. All figures
-below are those of the release run of release 1.1 (run R8, commit a476876),
-on the IHP database of run R7 and the ASAP7 database of runs R7 and R8.
+below are those of the release run of release 1.2 (run R11, commit
+257c680), on databases that it built from an empty build folder.
 
 | Target | ASAP7 | Measured | IHP | Measured | Source |
 |---|---|---|---|---|---|
-| Core clock, slow corner | 888.8 ps | +13.1 ps | 5.464 ns | +0.074 ns | sign-off |
-| Hold, every corner | met | +20.0 ps | met | +0.085 ns | sign-off |
-| Clock skew, slow corner | 44 ps | 33 ps (typical 24, fast 19) | 0.273 ns | 0.202 ns (typical 0.120, fast 0.084) | own clock report |
-| Clock insertion, slow corner | 355 ps | 283 ps | 2.185 ns | 2.016 ns | own clock report |
-| Clock-pin slew, typical | 60 ps | 24.6 ps | 150 ps | 35.5 ps | sign-off |
+| Core clock, slow corner | 888.8 ps | +34.4 ps | 5.464 ns | +0.096 ns | sign-off |
+| Hold, every corner | met | +2.3 ps | met | +0.098 ns | sign-off |
+| Clock skew, slow corner | 44 ps | 39 ps (typical 29, fast 24) | 0.273 ns | 0.180 ns (typical 0.123, fast 0.087) | own clock report |
+| Clock insertion, slow corner | 355 ps | 336 ps | 2.185 ns | 2.107 ns | own clock report |
+| Clock-pin slew, typical | 60 ps | 43.0 ps | 150 ps | 39.5 ps | sign-off |
 | Throughput | 1 sample/cycle | 1.0 | 1 sample/cycle | 1.0 | bench |
 | Latency | at most 12 cycles | 12 | at most 12 cycles | 12 | bench |
-| Planned cells | 46,000 | 40,608 synthesized | 30,000 | 47,142 synthesized | sign-off |
-| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um (9,572.6 um2) | 1.6:1, 1,250,000 um2 | 1,413.835 x 883.645 um (1,249,326 um2) | sign-off |
-| Starting utilization | 60% | 60% set, final 66.4% | 58% | 58% set, final 71.8% | own floorplan check |
-| SLVT share | at most 28% | 2.3% final | | | own floorplan check |
-| Scan chains | 7 + 1, within 1% | 7 x 776 to 777, 145 | 7 + 1, within 1% | 7 x 776 to 777, 145 | own floorplan check |
+| Planned cells | 46,000 | 40,028 synthesized | 30,000 | 46,703 synthesized | sign-off |
+| Outline | 1.6:1, 9,580 um2 | 123.758 x 77.349 um (9,572.6 um2) | 1.6:1, 1,250,000 um2 | 1,413.835 x 883.645 um (1,249,328 um2) | sign-off |
+| Starting utilization | 60% | 60% set, final 67.1% | 58% | 58% set, final 72.6% | own floorplan check |
+| SLVT share | at most 28% | 0.9% final | | | own floorplan check |
+| Scan chains | 7 + 1, within 1% | 7 x 762 to 763, 145 | 7 + 1, within 1% | 7 x 762 to 763, 145 | own floorplan check |
+| Buffer strings, nets over 32 loads | as the depth rule | none too deep of 211 | as the depth rule | none too deep of 227 | own depth check |
 | Signal layers | M1 to M7 | M2 to M7 | Metal1 to Metal5 | Metal2 to Metal5 | sign-off |
 | Power grid | M8 and M9 | M8 and M9 straps | TopMetal1 and 2 | TopMetal1 and 2 | sign-off |
 | Global route overflow | none | 0 | none | 0 | flow |
-| Detailed routing | no violation | none (19 passes; ECO rounds 5, 5 and 8) | no violation | none (six passes and two antenna rounds; ECO four) | flow, sign-off |
+| Detailed routing | no violation | none (12 passes; ECO round 7) | no violation | none (six passes and two antenna rounds; ECO four) | flow, sign-off |
 | DRC, LVS | clean | pass | clean | pass | sign-off |
-| IR drop | 2% | 0.45% | 3% | 0.14% | sign-off |
-| Power | | 17.0 mW | | 81.8 mW | sign-off |
+| IR drop | 2% | 0.39% | 3% | 0.17% | sign-off |
+| Power | | 17.5 mW | | 80.2 mW | sign-off |
 | RTL coverage | 90% lines and branches | 99.4%, 99.1% | 90% lines and branches | 99.4%, 99.1% | sign-off |
 | Mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 | 85% of all, 70% of control | 30 of 30, 18 of 20 | sign-off |
+| ASAP7 build from an empty folder | below release 1.1's 7 h 9 min | 6 h 4 min on 8 threads beside the IHP build (run R10: 5 h 36 min) | | | flow |
 
-Release 1.0 (commit 82d9c6d) had ASAP7 at +6.0 ps and +8.0 ps and IHP at
--0.94 ns on 1,379 endpoints (run records R4 and R5).
+Release 1.1 (commit a476876, run R8) had ASAP7 at +13.1 ps and +20.0 ps
+and IHP at +0.074 ns and +0.085 ns; release 1.0 (commit 82d9c6d) had ASAP7
+at +6.0 ps and +8.0 ps and IHP at -0.94 ns on 1,379 endpoints (run records
+R4, R5 and R8).
 
 The skew and insertion figures come from `make clock-report`, on the final
 databases with extracted parasitics and sign-off's capacitance factor.
@@ -181,26 +173,35 @@ placed at the committed pin-order files, the abstract declares `SYMMETRY X`
 and `make views` reads each level's abstract and models into a small parent
 (`make parent-check`), and the clock report gives arrivals by class.
 
-Items that release 1.1 left open and that release 1.2 takes up: the
-serial repair-buffer strings (trees at placement and the depth check), the
-ECO rounds' pin swaps on parasitics that they cannot update (setup is now
-sized only), the review's items R4 and R5 (commit 91db85c), and the tie
-count of `scripts/size_core.tcl`. A rebuild of commit 165fb73 from an empty
-build folder was reported with release 1.1's figures and SIGNOFF PASS under
-`--release` on both levels (ASAP7 in 7 h 9 min on 8 threads); it is not
-among the run records of this repository.
+Release 1.2 closed these items of release 1.1: the serial repair-buffer
+strings (trees at placement and the depth check, run records R9 and R10),
+the third ECO round (`eco3` retired, one ASAP7 round), the ECO rounds' pin
+swaps on parasitics that they cannot update (setup is now sized only), the
+review's items R4 and R5 (commit 91db85c), the read review bench, and the
+tie count of `scripts/size_core.tcl`. A rebuild of commit 165fb73 from an
+empty build folder was reported with release 1.1's figures and SIGNOFF
+PASS under `--release` on both levels (ASAP7 in 7 h 9 min on 8 threads);
+it is not among the run records of this repository.
 
 Open:
 
-* Release 1.2: `RELEASE=1 make signoff` from a clean clone whose build
-  folder starts empty, naming release 1.2 in this file and in section 9 of
-  the specification, and the datasheet and views of release 1.2
-  (`doc/integration.rst` still gives release 1.1's figures).
-* ASAP7 hold at sign-off is +2.3 ps (release 1.1: +20.0 ps), on a path of
-  the kind that the first ECO round times on old parasitics (run record
-  R10); a second round (`ECO2_asap7=1`) repaired such a path in run R7.
-* The ASAP7 detailed route takes about 3 to 4 hours on 8 threads, most of
-  it in tail passes over a few dozen violations (run records R7 and R10).
+* ASAP7 hold at sign-off is +2.3 ps (release 1.1: +20.0 ps), on scan
+  shift paths (a flop's `QN` straight to the next flop's `SI`); functional
+  register paths hold +20.0 ps and the ADC inputs +13.5 ps. The ECO
+  round's detailed route rerouted a net that the round had not changed
+  (15.2 fF to 2.2 fF), after its hold repair had timed it on the old
+  extraction (run record R11). A second round on fresh extraction
+  (`ECO2_asap7=1`) repaired such a path in run R7 and has not been run on
+  release 1.2.
+* The ASAP7 detailed route takes about 3 h 50 min on 8 threads, most of it
+  in tail passes over a few dozen violations (run records R10 and R11).
+* The ASAP7 core clock's insertion at the slow corner rose from 283 to
+  336 ps (target 355 ps) and its skew from 33 to 39 ps (target 44 ps)
+  against release 1.1. The clock tree stage balanced the register tree
+  against the gated trees with 10 delay buffers at its root, against 7 in
+  the release 1.1 flow (clock tree logs of runs R10 and R9); whether they
+  account for the rise, and why the gated trees came out later, has not
+  been analysed (run record R11).
 * The clock paths of the write-back share no trunk (reconvergence pessimism
   0.000), which costs about 0.15 ns of derate on IHP; no shared trunk was
   tried.
@@ -210,8 +211,8 @@ Open:
 
 ## Changes after release
 
-A release is named by its commit; release 1.0 is commit 82d9c6d and
-release 1.1 is commit a476876. A change
+A release is named by its commit; release 1.0 is commit 82d9c6d,
+release 1.1 is commit a476876 and release 1.2 is commit 257c680. A change
 after a release is either a revision for an item that the release left open,
 with its reason from a report, rebuilt and signed off at both levels from
 one RTL and released as a new release under its own commit, or, where a
