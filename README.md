@@ -193,7 +193,7 @@ Open:
   extraction (run record R11). A second round on fresh extraction
   (`ECO2_asap7=1`) repaired such a path in run R7 and has not been run on
   release 1.2.
-* The ASAP7 detailed route takes about 3 h 50 min on 8 threads, most of it
+* The ASAP7 detailed route takes about 4 hours on 8 threads (14,590 s in run R11), most of it
   in tail passes over a few dozen violations (run records R10 and R11).
 * The ASAP7 core clock's insertion at the slow corner rose from 283 to
   336 ps (target 355 ps) and its skew from 33 to 39 ps (target 44 ps)
