@@ -112,7 +112,7 @@ fi
 # busy     a second access issued in the cycle before the acknowledge rises
 # unknown  the stamp register loaded by writes only, unknown after the first read
 mutants=(
-    "live|ortalis_access.sv|s/access_region\[REGION_SEGMENT\]}} \& segment_held)/access_region[REGION_SEGMENT]}} \& segment_value)/|verilator,+test=segment +seed=1"
+    "live|ortalis_access.sv|s/access_region\[REGION_SEGMENT\]}} \& segment_extended)/access_region[REGION_SEGMENT]}} \& segment_value)/|verilator,+test=segment +seed=1"
     "stamp|ortalis_access.sv|s/stamp <= edge_count;/stamp <= edge_count + 16'd1;/|verilator,+test=segment +seed=1;verilator,+test=resets +seed=3"
     "busy|ortalis_access.sv|s/ \& ~reading \& ~finishing;/ \& ~reading;/|verilator,+test=coefficient +seed=2;verilator,+test=resets +seed=3"
     "unknown|ortalis_access.sv|s/if (writing . reading) begin/if (writing) begin/|icarus,+test=unknown +seed=5"
