@@ -133,17 +133,24 @@ after each reset got exactly one response. The acknowledge fell at least
 rose. In ``test=unknown``, run in Icarus from unknown flop contents, none
 of the 729 and 841 response words was unknown.
 
-In ``test=ratio +seed=4`` the core period is 1.5 fabric periods (3.75 ns
-and 30 ns). Fabric resets of six core cycles, the length that interface
-section 5.3 gives there, placed in each fabric cycle of a read and a write
-gave no fault. At four core cycles, which the section does not cover at
-this ratio, 2 and 3 reads took the old access's response, the failing case
-of R3. At a core period of 1.2 fabric periods (``test=ratio +seed=6``, 3 ns
-and 24 ns), for which the section gave four core cycles, the same fault
-appeared once in each run (R9). The section now asks six core cycles for
-every core period above the fabric period. At six the ratio 1.2 runs pass
-(least margin 6.79 ns and 61.29 ns), and the four-cycle sweep, kept as a
-count outside the rule, still shows the fault once in each.
+In ``test=ratio`` the core period is 1.5 fabric periods (``+seed=4``, 3.75
+ns against 2.5 ns and 30 ns against 20 ns) or 1.2 fabric periods
+(``+seed=6``, 3 ns and 24 ns). Fabric resets of the minimum lengths of
+interface section 5.3, 8 core and 4 fabric cycles, placed in each fabric
+cycle of a read and a write gave no fault. The acknowledge fell at least
+12.52 ns and 14.29 ns (101.27 ns and 113.29 ns against 20 ns) before the
+first request after the reset rose. At four core cycles, a sweep that only
+counts faults, 2 and 1 reads (3 and 1 against 20 ns) took the acknowledge of
+the access before them, with its data and stamp (R3, R9).
+
+The same binary, run once outside the make target with ``test=resets`` and
+both ``test=ratio`` seeds at core periods of 0.8888 to 20 ns against a 2.5
+ns fabric period and of 5.464 to 160 ns against 20 ns (35 pairs of clocks,
+105 runs), passed every run at the minimum lengths. At four core cycles the
+fault appeared from a core period of 1.2 fabric periods up. The bench has no
+delay on the crossing wires, and its sweep starts a fabric reset after the
+edge that takes the header, so it does not place the header at edge b. Those
+cases rest on the derivation in section 5 of the specification.
 
 A read stage that loads ``read_data`` at E + 1 from the segment table's
 value (mutant ``live`` of ``make read-review-bench-fails``) fails
@@ -166,14 +173,12 @@ R2   medium   A mutant that writes ``read_data`` at E + 1  An extra bench with b
               runs of the bench.                           model at E - 1.                              review bench
                                                                                                         ``test=segment`` and
                                                                                                         mutant ``live``
-R3   low      At a core period 1.5 times the fabric        Interface section 5.3 states that the        review bench
-              period, four core cycles of ``fab_rst_n``    lengths hold for a core period at most the   ``test=ratio +seed=4``
-              leave an acknowledge that a new request      fabric period, and six core cycles up to 8   (section 8 of the
-              takes: it gets the old access's data.        times. Both levels' clocks have the core     verification plan); the
-                                                           faster (ratios 0.36 and 0.27).               acknowledge leads the
-                                                                                                        next request by at least
-                                                                                                        14.52 ns at both levels'
-                                                                                                        clocks (``test=resets``)
+R3   low      At a core period 1.5 times the fabric        Interface section 5.3: either reset lasts 8  review bench
+              period, four core cycles of ``fab_rst_n``    core and 4 fabric cycles at every ratio,     ``test=ratio +seed=4``
+              leave an acknowledge that a new request      which covers the five core cycles and two    (8 core cycles checked,
+              takes: it gets the old access's data.        crossing delays from the last sample of a    4 counted); crossing
+                                                           dropped request to its acknowledge           delays not simulated
+                                                           (specification section 5).
 R4   low      The comment in ``ortalis_access.sv`` says    Corrected in release 1.2: ``read_data`` is   none needed (a comment)
               ``read_data`` is written the cycle before    written at E + 1 as the acknowledge rises,
               the acknowledge rises.                       as specification section 5 says.
@@ -192,13 +197,17 @@ R7   low      The bench's reset sweep covers 36 core       The extra bench sweep
               a write's handshake lasts up to 40 (ASAP7)   and of a write, the measured span plus 4     review bench
               and 45 (IHP) core cycles until the fabric    (55 cycles on IHP, where a write takes 51    ``test=resets`` (core,
               sees the acknowledge low.                    from its header to its last response word).  fabric and both resets)
-R8   none     The response timing of interface section     None. The earliest response on ASAP7 is 7    ``test=backpressure``
-              4.3 involves no core cycle count.            or 8 fabric edges after the last request
-                                                           word (7 before), on IHP 7.
-R9   low      At a core period 1.2 times the fabric        Interface section 5.3 corrected: six core    review bench
-              period, four core cycles of ``fab_rst_n``,   cycles for any core period above the fabric  ``test=ratio +seed=6``
-              which interface section 5.3 allowed below    period. Both levels' clocks have the core    (six cycles checked, four
-              1.5 times, leave an acknowledge that the     faster (ratios 0.36 and 0.27), where four    counted)
-              next request takes, with the stamp of the    cycles show no fault.
+R8   low      Interface section 4.3 bounded no response    Section 4.3 bounds the response header at 7  none: no bench checks the
+              time, so a hang could not be told from a     fabric plus 11 core cycles after the last    bound; the earliest
+              slow answer.                                 request word, with one capturing period for  response is 7 or 8 fabric
+                                                           each crossing of the handshake.              edges after the last
+                                                                                                        request word on ASAP7, 7
+                                                                                                        on IHP
+                                                                                                        (``test=backpressure``)
+R9   low      At a core period 1.2 times the fabric        As R3: 8 core and 4 fabric cycles at every   review bench
+              period, four core cycles of ``fab_rst_n``,   ratio.                                       ``test=ratio +seed=6``
+              which interface section 5.3 allowed below                                                 (8 checked, 4 counted)
+              1.5 times, leave an acknowledge that the
+              next request takes, with the stamp of the
               request before it.
 ==== ======== ============================================ ============================================ ==========================

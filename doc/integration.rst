@@ -497,29 +497,31 @@ fast corner fell from 38.8 to 22.9 ps.
 synchronized inside the block, for assertion and release, to every clock
 that it reaches, so the parent may drive them from any source. The minimum
 lengths are given below, in cycles of each clock (interface specification,
-section 5.3). Both clocks must run during either reset.
+section 5.3). They hold at every ratio of the two periods. Both clocks must
+run during either reset, and either may stop outside a reset.
 
 ========== ================ ===============
 Reset      core_clk cycles  fab_clk cycles
 ========== ================ ===============
-core_rst_n 4                4
-fab_rst_n  4                4
+core_rst_n 8                4
+fab_rst_n  8                4
 ========== ================ ===============
 
-These lengths hold where the core period is at most the fabric period, as at
-both levels' clocks. A chip that runs the core slower than the fabric holds
-``fab_rst_n`` for six core cycles (interface specification, section 5.3).
+The lengths cover the five core cycles in which an access issued from a
+request that the reset drops raises its acknowledge, and both crossing
+delays of at most one capturing period each, before the fabric can raise its
+next request.
 
-At power-up both resets are asserted together and held for the lengths
-above with both clocks running. They may be released in either order,
-since a reset of one domain alone is allowed at any time (interface
-specification, sections 5.1 and 5.2). ``cfg_in_ready`` stays low while
-either reset is in effect and rises no earlier than the fourth ``fab_clk``
-edge after both pins are sampled high. Let R be the third ``core_clk`` edge at which
-``core_rst_n`` is sampled high. The samples captured at edges R + 1 to
-R + 16 are invalid, so ``cal_valid`` first rises with the sample captured at
-edge R + 17, launched at edge R + 28. While ``cal_valid`` is low,
-``cal_data`` and ``cal_fill`` are 0.
+At power-up both resets are asserted together and held for the lengths above
+with both clocks running. They may be released in either order, since a
+reset of one domain alone is allowed at any time (interface specification,
+sections 5.1 and 5.2). ``cfg_in_ready`` stays low while either reset is in
+effect. With h the first ``fab_clk`` edge at which both pins are sampled
+high, the first word can be transferred at edge h + 4. Let R be the third
+``core_clk`` edge at which ``core_rst_n`` is sampled high. The samples
+captured at edges R + 1 to R + 16 are invalid, so ``cal_valid`` first rises
+with the sample captured at edge R + 17, launched at edge R + 28. While
+``cal_valid`` is low, ``cal_data`` and ``cal_fill`` are 0.
 
 A core reset alone clears every table and coefficient and the strobe in
 flight, and the fabric side keeps a response that is being sent. A fabric

@@ -152,6 +152,9 @@ m + 6    the estimator writes O' and G' back for reference conversion m,
          using level[r] read at edge m + 4 and so, sg read at edge m + 5
 ======== ===========================================================
 
+A value read at edge X is the contents after edge X - 1, so a write that
+executes at X is not seen.
+
 The latency from the west pins to the east pins is therefore 11 core edges
 from capture to launch, and the downstream channelizer captures sample m at
 edge m + 12, which is the stated latency of 12 cycles.
@@ -268,15 +271,17 @@ transfer, so request words are taken at up to half a word per fabric cycle. Let 
 ``fab_clk`` edge at which ``core_rst_n`` or ``fab_rst_n`` is sampled low.
 ``cfg_in_ready`` is low after edge b + 2, so no request word is transferred at
 edge b + 3 or later until the reset has ended. A word transferred at edge
-b + 1 or b + 2 is taken by the parser as usual. After the reset pins are
-sampled high, ``cfg_in_ready`` rises no earlier than the fourth ``fab_clk``
-edge.
+b + 1 or b + 2 is taken by the parser as usual. With h the first ``fab_clk``
+edge at which both pins are sampled high, the first word can be transferred
+at edge h + 4.
 
 ``cfg_out_valid`` and ``cfg_out_data`` are plain registers. A response word is
 offered with ``cfg_out_valid`` high and stays unchanged until the edge at which
 ``cfg_out_ready`` is high. The next word follows in the next cycle, with no
 gap, whatever the receiver does. A receiver may hold ``cfg_out_ready`` low or
-high for any number of cycles.
+high for any number of cycles. Outside resets, a response header is offered
+at most 7 ``fab_clk`` cycles plus 11 ``core_clk`` cycles after the edge at
+which the last word of its request is transferred.
 
 4.4 Address map
 ---------------
@@ -361,7 +366,8 @@ for it. A request accepted before that is held and executes once the core has
 left reset. A request that executed just before the reset starts either
 keeps the result it had, cleared by the reset, or executes again after the
 reset, and it gets exactly one response in both cases. The order between the
-two is free.
+two is free. The response carries the stamp of either execution, so a stamp
+from before the reset does not show that the result was cleared.
 
 5.2 Fabric reset
 ----------------
@@ -369,36 +375,32 @@ two is free.
 ``fab_rst_n`` resets the packet parser, the response builder and the fabric
 side of the crossing, and clears ``cfg_in_ready`` and ``cfg_out_valid``. With
 b the first ``fab_clk`` edge at which the pin is sampled low, no word is
-transferred on either port from edge b + 3 until the fourth edge after the
-pin is sampled high again. A partly received request and a partly sent
-response are dropped. A request that the core has already
-executed stays executed, and its response is not sent. The core domain and the
+transferred on either port from edge b + 3 until edge h + 4 (section 4.3).
+``cfg_out_valid`` falls after edge b + 2, so a response word can still be
+transferred at edge b + 1 or b + 2. A partly received request and a partly
+sent response are dropped. A request received in full but not yet answered
+executes at most once, and its response is not sent. The core domain and the
 sample path continue undisturbed.
 
 5.3 Minimum lengths
 -------------------
 
-The minimum length of each reset is given below, in cycles of each clock. The
-core reset needs the fabric cycles so that the fabric side can take a
-response that was about to complete before the core clears it. The fabric
-reset needs the core cycles so that an access that the core issued before it
-saw the request fall has raised and dropped its acknowledge before the fabric
-raises a new request.
+The minimum length of each reset is given below, in cycles of each clock. It
+holds at every ratio of the two periods.
 
 ========== ================ ===============
 Reset      core_clk cycles  fab_clk cycles
 ========== ================ ===============
-core_rst_n 4                4
-fab_rst_n  4                4
+core_rst_n 8                4
+fab_rst_n  8                4
 ========== ================ ===============
 
-These lengths hold where the core period is at most the fabric period, as at
-both levels' clocks (a ratio of 0.36 on ASAP7 and 0.27 on IHP). A system
-whose core period is longer than the fabric period, up to 8 times, the
-largest ratio simulated, must hold ``fab_rst_n`` for six core cycles. At a
-ratio of 1.2, four core cycles let the first request after the reset take
-the acknowledge of the access before it (design review, findings R3 and R9).
+The lengths cover the five core cycles in which an access issued from a
+request that the reset drops raises its acknowledge, and both crossing
+delays of at most one capturing period each, before the fabric can raise its
+next request (specification, section 5).
 
-Both clocks must run during either reset. With ``test_mode`` high the
+Both clocks must run during either reset. Outside a reset either clock may
+stop, and the block continues when it restarts. With ``test_mode`` high the
 synchronizers are bypassed and the reset pins act directly as synchronous
 resets.

@@ -223,24 +223,42 @@ of 1.25 ns (ASAP7) or 10 ns (IHP) leaves half a fabric period for that logic.
 ========================
 
 A request crosses into the core domain as a four-phase handshake. The fabric
-side loads the command registers (operation, address and 32-bit data) only
-while its request is low and the synchronized acknowledge is low, so the
-command is stable whenever the core may sample it. The core executes the
-access when it sees the request high with its acknowledge low. It stages the
-command and decodes each unit's entry selects into registers, runs the access
-at edge E two cycles after the issue, and captures the stamp there. Each
-unit's read value is held at edge E as it stood after edge E - 1, the
+side loads the command registers (operation, address and 32-bit data) as the
+request words arrive, and raises the request after the last word while the
+synchronized acknowledge is low. The core issues the access when it sees the
+request high with its acknowledge low, and copies the command into its stage
+registers at the issue. The parser takes no word from the last request word
+until the response has been sent, and after a fabric reset the minimum reset
+lengths keep new words away until an access that the dropped request issued
+has copied its command, so the command is stable whenever the core may copy
+it. The core decodes each unit's entry selects into registers, runs the
+access at edge E two cycles after the issue, and captures the stamp there.
+Each unit's read value is held at edge E as it stood after edge E - 1, the
 selected one is written to the read data at edge E + 1, and the acknowledge
 rises at that same edge. The held values split the wire from the segment and
-level tables to the access unit into two cycles. The fabric side takes
-the read data once it sees the acknowledge, and drops the request. The core
+level tables to the access unit into two cycles. The fabric side takes the
+read data once it sees the acknowledge, and drops the request. The core
 drops the acknowledge when it sees the request low.
 
 The minimum reset lengths of interface section 5.3 follow from this
-handshake. A core reset clears the acknowledge, so it must last long enough
-for the fabric side to have taken a response that completed just before it.
-A fabric reset drops the request, so it must last long enough for the core to
-have seen the request fall before the fabric side can load a new command.
+handshake. A fabric reset drops the request after edge b + 3, but the core
+may have sampled it before it fell. The access that it then issues raises
+the acknowledge for one cycle, five core cycles after the core last sampled
+the request. After the reset the parser takes the next header at edge h + 4
+at the earliest and raises the request after edge h + 6, so an acknowledge
+that arrives later completes the new request with the old access's data and
+stamp. The reset must therefore cover the five core cycles and both crossing
+delays, each at most one period of its capturing clock, that is six core
+cycles and one fabric cycle. The longer of 8 core cycles and 4 fabric cycles
+covers that at every ratio of the periods.
+
+A core reset clears the acknowledge. If the fabric took it in the reset's
+first cycles, the fall of the request can reach the core after the core has
+left reset, and the access executes again (interface section 5.1). With 8
+core cycles and the same crossing delays that happens only at a core period
+below 0.6 fabric periods, and the fabric is then still sending the first
+execution's response. Its next request rises no earlier than ten fabric
+cycles after it took the first acknowledge, after the second has ended.
 
 6 Fill error
 ============
@@ -316,7 +334,7 @@ u_output     east   432         373         144
 total               40,028      46,703      5,673
 ============ ====== =========== =========== ======
 
-IHP stays 32% over its planned size at the smallest accepted tap count. The
+IHP stays 56% over its planned size at the smallest accepted tap count. The
 segment table, the level table and the reference sequence hold 2,700 flops,
 each with a write multiplexer, and their read multiplexers span 32 and 64
 entries. These units are three times the plan's estimate on both kits.
@@ -420,7 +438,7 @@ on ASAP7 the register bank behind its gate and on IHP a few free leaves. After
 the tree is built, each leaf net whose earliest register arrives more than
 a set window before the latest register (30 ps on ASAP7, 0.18 ns on IHP, at
 the slow corner) gets one buffer in front of its registers (BUFx4 or
-sg13g2_buf_8), in up to two rounds. IHP clock nets over the fanout limit of
+sg13g2_buf_16), in up to two rounds. IHP clock nets over the fanout limit of
 8 are split at the same point by one level of branch buffers.
 
 The targets below are checked at the slow, typical and fast corners by

@@ -92,10 +92,9 @@ Responses                        one response per accepted request, header
 Read data                        equal to the model at the stamped edge
 Request handshake                no header before the previous response ends,
                                  ``cfg_in_ready`` low while a request is held
-Reset window                     ``cfg_in_ready`` low from edge b + 3 until the
-                                 fourth edge after the pins are sampled high,
-                                 no response word taken in that window of a
-                                 fabric reset
+Reset window                     ``cfg_in_ready`` low from edge b + 3 to edge
+                                 h + 3 (interface section 4.3), no response
+                                 word taken in that window of a fabric reset
 Response handshake               a word offered stays unchanged until taken,
                                  and the next word of a response follows with
                                  no gap
@@ -301,8 +300,8 @@ every edge, and ``product_valid`` is reset. The two designs therefore differ
 only in the cycle after the first edge of a core reset. Both readers of
 ``sum_valid``, ``aligned_valid[1]`` in the output stage and ``level_active`` in
 the estimator, are reset at the next edge. Interface section 5.3 requires
-``core_rst_n`` to be low for at least four core cycles, and the logic reset
-then covers at least four edges, in test mode as well. Only a reset of a single
+``core_rst_n`` to be low for at least eight core cycles, and the logic reset
+then covers at least eight edges, in test mode as well. Only a reset of a single
 edge, which the specification excludes, would let the stale valid bit reach
 ``cal_valid``. The proof treats the reset pin as a free input, which admits
 that pulse. Every run already compares all outputs on every edge through and after
@@ -411,15 +410,15 @@ Run                     Content
 ``test=ratio``          fabric resets of the length of interface section 5.3
                         in each fabric cycle of a transfer, with the core
                         period 1.5 (``+seed=4``) and 1.2 (``+seed=6``) times
-                        the fabric period
+                        the fabric period, then of four core cycles, whose
+                        faults are only counted
 ``test=unknown``        Icarus from unknown flop contents, every register
                         class read first, resets in every fifth core cycle
 ======================= =========================================================
 
-At a ratio of 1.2 the fabric reset of four core cycles failed (design
-review, R9), so interface section 5.3 now asks six core cycles above a
-ratio of 1. The ``test=ratio`` runs check the length of the rule and count
-the faults of a four-cycle reset outside it. ``make read-review-bench-fails`` applies four mutants of
+Every reset in the bench lasts the minimum lengths, 8 core and 4 fabric
+cycles, except the counted sweep of ``test=ratio``.
+``make read-review-bench-fails`` applies four mutants of
 ``ortalis_access.sv`` to copies of the RTL and passes only when every run
 listed for each fails at both kits' clocks: ``read_data`` from the live
 segment value at E + 1, the stamp one edge late, a second access issued

@@ -32,6 +32,10 @@ module read_review_tb;
   localparam int RESET_FABRIC = 1;
   localparam int RESET_BOTH   = 2;
 
+  // Minimum length of either reset, interface section 5.3
+  localparam int MINIMUM_CORE_CYCLES = 8;
+  localparam int MINIMUM_FAB_CYCLES  = 4;
+
   // ----------------------------------------------------------------
   // Ports
   // ----------------------------------------------------------------
@@ -1016,7 +1020,7 @@ module read_review_tb;
     $display("header to last response word: read %0d, write %0d core cycles", span[0], span[1]);
     for (int kind = 0; kind < 3; kind++)
       for (int operation = 0; operation < 2; operation++)
-        reset_sweep(kind, operation, span[operation] + 4, 1, 0, 4, 4);
+        reset_sweep(kind, operation, span[operation] + 4, 1, 0, MINIMUM_CORE_CYCLES, MINIMUM_FAB_CYCLES);
     for (int kind = 0; kind < 3; kind++)
       for (int operation = 0; operation < 2; operation++)
         $display("%-6s reset in %0d cycles of a %-5s: answered %0d (executed before a core reset %0d), dropped %0d",
@@ -1034,39 +1038,30 @@ module read_review_tb;
   // ----------------------------------------------------------------
   // ratio: fabric resets with a core clock slower than the fabric
   // ----------------------------------------------------------------
-  // Interface section 5.3 asks four core cycles of fab_rst_n up to a core
-  // period of one fabric period, and six from there up to 8. The sweep
-  // runs at the length of the rule. Above a ratio of 1 it runs again at
-  // four core cycles, which the rule does not cover, and only counts faults.
+  // The sweep runs at the minimum lengths, then again at four core
+  // cycles, below the rule, and only counts faults.
   task automatic test_ratio();
     real ratio = core_period / fab_period;
     int  span [2];
     int  id;
-    int  length;
     int  faults_before;
-    if (ratio <= 1.0) length = 4;
-    else if (ratio <= 8.0) length = 6;
-    else begin
-      report_error($sformatf("interface section 5.3 gives no fabric reset length at a ratio of %0.2f", ratio));
-      return;
-    end
     for (int operation = 0; operation < 2; operation++) begin
       id = push_request(operation, ADDRESS_LEVEL + 5, 32'h00012345);
       wait_response(id);
       span[operation] = transfer_span(id, 1);
     end
     $display("ratio %0.2f: fabric reset of %0d core cycles; header to last response word: read %0d, write %0d fabric cycles",
-             ratio, length, span[0], span[1]);
+             ratio, MINIMUM_CORE_CYCLES, span[0], span[1]);
     for (int operation = 0; operation < 2; operation++)
-      reset_sweep(RESET_FABRIC, operation, span[operation] + 4, 1, 1, length, 4);
+      reset_sweep(RESET_FABRIC, operation, span[operation] + 4, 1, 1, MINIMUM_CORE_CYCLES, MINIMUM_FAB_CYCLES);
     $display("fabric reset of %0d core cycles over %0d fabric cycles of a read, %0d of a write: %0d dropped, least margin %0.2f ns",
-             length, swept[RESET_FABRIC][0], swept[RESET_FABRIC][1], dropped[RESET_FABRIC][0] + dropped[RESET_FABRIC][1],
-             least_margin);
-    if (length == 6 && error_count == 0) begin
+             MINIMUM_CORE_CYCLES, swept[RESET_FABRIC][0], swept[RESET_FABRIC][1],
+             dropped[RESET_FABRIC][0] + dropped[RESET_FABRIC][1], least_margin);
+    if (error_count == 0) begin
       record_only = 1;
       faults_before = recorded_faults;
       for (int operation = 0; operation < 2; operation++)
-        reset_sweep(RESET_FABRIC, operation, span[operation] + 4, 1, 1, 4, 4);
+        reset_sweep(RESET_FABRIC, operation, span[operation] + 4, 1, 1, 4, MINIMUM_FAB_CYCLES);
       record_only = 0;
       $display("fabric reset of 4 core cycles (outside the rule): %0d faults", recorded_faults - faults_before);
     end
@@ -1098,7 +1093,7 @@ module read_review_tb;
     end
     for (int kind = 0; kind < 2; kind++)
       for (int operation = 0; operation < 2; operation++)
-        reset_sweep(kind, operation, span[operation] + 4, 5, 0, 4, 4);
+        reset_sweep(kind, operation, span[operation] + 4, 5, 0, MINIMUM_CORE_CYCLES, MINIMUM_FAB_CYCLES);
     $display("unknown: %0d sweeps of core and fabric resets", swept[0][0] + swept[0][1] + swept[1][0] + swept[1][1]);
   endtask
 
@@ -1144,7 +1139,7 @@ module read_review_tb;
     fab_start = 1.0 + 0.3 + 0.001 * random_below(1900);
     clocks_started = 1;
     wait (fab_edge == 2);
-    pulse_reset(RESET_BOTH, 4, 4);
+    pulse_reset(RESET_BOTH, MINIMUM_CORE_CYCLES, MINIMUM_FAB_CYCLES);
     @(posedge fab_clk);
     cfg_out_ready <= 1;
     wait_reset_end();

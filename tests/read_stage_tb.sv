@@ -600,8 +600,8 @@ module read_stage_tb;
     end
   endtask
 
-  // Pins low until both clocks have sampled them on four edges, the
-  // minimum length of either reset
+  // Pins low for the minimum length of either reset, eight core edges
+  // and four fabric edges
   task automatic pulse_reset(bit core, bit fabric);
     longint core_first;
     longint fab_first;
@@ -610,7 +610,7 @@ module read_stage_tb;
     if (fabric) fab_rst_n = 0;
     core_first = core_edge + 1;
     fab_first = fab_edge + 1;
-    while (core_edge < core_first + 3 || fab_edge < fab_first + 3) begin
+    while (core_edge < core_first + 7 || fab_edge < fab_first + 3) begin
       @(posedge core_clk or posedge fab_clk);
       #0.001;
     end

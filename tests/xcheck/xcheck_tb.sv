@@ -126,7 +126,8 @@ module xcheck_tb;
     if ($test$plusargs("no_core_reset")) core_rst_n = 1;
     if ($test$plusargs("no_fabric_reset")) fab_rst_n = 1;
 
-    // both resets at their minimum length, four cycles of each clock
+    // both resets at their minimum length, where four fabric cycles
+    // outlast eight core cycles
     repeat (4) @(posedge fab_clk);
     #0.1;
     core_rst_n = 1;

@@ -82,8 +82,9 @@ the release 1.1 flow's ASAP7 placement). The changes:
   R4. The RTL freeze moves to commit 91db85c.
 * The read review bench (`make read-review-bench`) is committed and found
   that four core cycles of `fab_rst_n` do not hold at a core period 1.2
-  times the fabric period; interface section 5.3 now asks six above a ratio
-  of 1 (design review R9).
+  times the fabric period. Interface section 5.3 asks 8 core and 4 fabric
+  cycles of either reset at every ratio of the periods (design review R3
+  and R9).
 * `scripts/size_core.tcl` counts one tie cell for every eight IHP tie loads.
 
 Run R10 (`RECORD=1 make signoff` in a clean clone of commit 5935437,
@@ -205,6 +206,9 @@ Open:
 * The clock paths of the write-back share no trunk (reconvergence pessimism
   0.000), which costs about 0.15 ns of derate on IHP; no shared trunk was
   tried.
+* The read review bench puts no delay on the crossing wires and starts no
+  fabric reset at the edge that takes a header, so those cases of the
+  reset lengths rest on their derivation (design review section 5).
 * Sign-off of one level beside the ASAP7 detailed route ran out of memory
   (run record R7): run sign-off after the ASAP7 route, or with fewer
   threads beside it.
