@@ -165,6 +165,13 @@ Run                             Content                                         
 All twelve runs take about 3 s together on the RTL (``make -f tb/Makefile
 bench``), with either kit's period.
 
+A minimum-length reset in these runs holds the pins until four core and four
+fabric edges have sampled them low. Four fabric edges take more than three
+fabric periods, which hold at least eight core edges at both kits' clocks
+(7.5 ns against 0.8888 ns, 60 ns against 5.464 ns), so each such reset has
+the lengths of interface section 5.3. At a core period above 3/8 of the
+fabric period the bench could hold the pins for fewer than eight core edges.
+
 The rounding fills of ``test=o1`` arm a pattern of ten ADC codes ahead of
 the next reference conversion. The bench draws all coefficients and samples at
 random, then solves one coefficient, rotating over the taps, so that the

@@ -795,12 +795,12 @@ module ortalis_tb;
     end
   endtask
 
-  // Holds the asserted reset pins until they have been sampled low on
-  // eight core edges and on at least the given number of fabric edges
+  // Holds the asserted reset pins until both clocks have sampled them
+  // low on at least the given number of edges, then releases them
   task automatic hold_and_release(int fabric_edges);
     longint core_start = core_edge;
     longint fabric_start = fab_edge;
-    while (fab_edge - fabric_start < fabric_edges || core_edge - core_start < 8) begin
+    while (fab_edge - fabric_start < fabric_edges || core_edge - core_start < 4) begin
       @(posedge fab_clk or posedge core_clk);
       #0.001;
     end
