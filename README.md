@@ -253,8 +253,9 @@ and at commit 9f95dfc, which adds stage `eco3`, 17 of 17 in 1,116 s (beside
 an ASAP7 detailed route). At commit b0d86c5, with the fanout trees, the
 depth check and the read review bench, it passed 18 of 18 in a clean clone
 with an empty home in 2,168 s, at a lower priority beside an ASAP7
-detailed route and an IHP build. The two function runs go one after the
-other, because run side by side the mutation check once failed to start a
+detailed route and an IHP build, and at commit 44f8ce9 (reset lengths of 8
+core and 4 fabric cycles) 18 of 18 in 1,633 s, alone on the machine. The
+two function runs go one after the other, because run side by side the mutation check once failed to start a
 bench script ("Text file busy").
 
 | Command | Effect |
